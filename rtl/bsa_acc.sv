@@ -1160,8 +1160,19 @@ module bsa_acc
     .bist_fail     (bist_fail[9:8])
   );
 
+  // checks wait for a first reset, as the partition's reset comes from a
+  // register of the top that can start released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the up slots take every write and send, so no path waits on them
-  a_up_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) up_wr_ready && up_send_ready);
+  a_up_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    up_wr_ready && up_send_ready);
 
   // channel engines
   logic protocol_event;

@@ -18,6 +18,16 @@ module bsa_ace_idcount
 
   logic [COUNT_BITS-1:0] count [IDS];
 
+  // checks wait for a first reset, as the partition's reset comes from a
+  // register of the top that can start released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar i = 0; i < IDS; i++) begin : g_id
     logic                  up;
     logic                  down;
@@ -38,8 +48,10 @@ module bsa_ace_idcount
     end
 
     // a response without a request, or a request past the saturation stall
-    a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !down || up || (value != '0));
-    a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !up || down || (value != '1));
+    a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !down || up || (value != '0));
+    a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !up || down || (value != '1));
   end
 
   assign query_zero = count[query_id] == '0;

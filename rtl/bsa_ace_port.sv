@@ -595,8 +595,19 @@ module bsa_ace_port
     rack_entry <= rack_head.entry;
   end
 
+  // checks wait for a first reset, as the partition's reset comes from a
+  // register of the top that can start released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the cluster acknowledges only responses that it has received
-  a_rack_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !rack_seen || rack_head_valid);
+  a_rack_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !rack_seen || rack_head_valid);
 
   // writes to the core
   logic [1:0] aw_state;
@@ -743,7 +754,8 @@ module bsa_ace_port
     wack_entry <= wack_head.entry;
   end
 
-  a_wack_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wack_seen || wack_head_valid);
+  a_wack_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !wack_seen || wack_head_valid);
 
   // snoop address
   ac_beat_t ac_beat;

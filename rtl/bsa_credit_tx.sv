@@ -55,6 +55,17 @@ module bsa_credit_tx #(
     .q       (out_data)
   );
 
-  a_credit_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hold || !credit || count != FULL);
+  // checks wait for a first reset, as the partition's reset comes from a
+  // register of the top that can start released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_credit_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    hold || !credit || count != FULL);
 
 endmodule

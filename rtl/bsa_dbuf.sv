@@ -439,11 +439,25 @@ module bsa_dbuf
 
   assign {up_out_slot, up_out_tag, up_out_last, up_out_data} = up_stage_data;
 
+  // checks wait for a first reset, as the partition's reset comes from a
+  // register of the top that can start released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
 
-  dn_one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dn_reading_q && dn_bypass));
-  up_one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(up_reading_q && up_push_hold));
-  dn_no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dn_take && !dn_in_last && dn_lines_q[SLOT_BITS]));
-  up_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (up_queue_tail_q - up_queue_head_q) <= (SLOT_BITS + 1)'(LINE_SLOTS));
+  dn_one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(dn_reading_q && dn_bypass));
+  up_one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(up_reading_q && up_push_hold));
+  dn_no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(dn_take && !dn_in_last && dn_lines_q[SLOT_BITS]));
+  up_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    (up_queue_tail_q - up_queue_head_q) <= (SLOT_BITS + 1)'(LINE_SLOTS));
 
 endmodule

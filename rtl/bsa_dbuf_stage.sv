@@ -60,6 +60,17 @@ module bsa_dbuf_stage #(
   assign out_valid = count != 2'd0;
   assign out_data = entry[read_ptr];
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 2'd2 && !pop));
+  // checks wait for a first reset, as the partition's reset comes from a
+  // register of the top that can start released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(push && count == 2'd2 && !pop));
 
 endmodule

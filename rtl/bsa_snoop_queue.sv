@@ -414,6 +414,16 @@ module bsa_snoop_queue
 
   assign busy = free_slots != '1;
 
-  a_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> free_slots != '0);
+  // checks wait for a first reset, as the partition's reset comes from a
+  // register of the top that can start released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) in_valid |-> free_slots != '0);
 
 endmodule

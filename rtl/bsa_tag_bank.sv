@@ -529,6 +529,16 @@ module bsa_tag_bank
   assign count_up = write_commit && !holds(eff_state[write_way]) && holds(write_state);
   assign count_down = write_commit && holds(eff_state[write_way]) && !holds(write_state);
 
+  // checks wait for a first reset, as the partition's reset comes from a
+  // register of the top that can start released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // write buffer
   for (genvar r = 0; r < 2; r++) begin : g_buffer
     logic load;
@@ -587,7 +597,7 @@ module bsa_tag_bank
       .q       (buffer_word[r])
     );
 
-    a_spill_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_spill_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       push && spill_valid[r] |-> write_spill[r] || spill_set[r] == s3_set);
   end
 
@@ -613,7 +623,9 @@ module bsa_tag_bank
   end
 
   // a line is in one way at most
-  a_one_hit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) s3_valid |-> $onehot0(hit_ways));
-  a_no_port_during_clear : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) clearing |-> !read);
+  a_one_hit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    s3_valid |-> $onehot0(hit_ways));
+  a_no_port_during_clear : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    clearing |-> !read);
 
 endmodule

@@ -1111,10 +1111,25 @@ module bsa_tbuf
     end
   end
 
-  a_one_alloc : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (request_hit & held_hit) == '0);
-  a_request_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc_request |-> request_pick != '0);
-  a_held_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc_held |-> held_pick != '0);
-  a_snoop_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) snoop_alloc |-> snoop_pick != '0);
-  a_down_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) down_reserved <= (SLOT_BITS + 1)'(LINE_SLOTS));
+  // checks wait for a first reset, as the partition's reset comes from a
+  // register of the top that can start released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_alloc : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    (request_hit & held_hit) == '0);
+  a_request_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    alloc_request |-> request_pick != '0);
+  a_held_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    alloc_held |-> held_pick != '0);
+  a_snoop_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    snoop_alloc |-> snoop_pick != '0);
+  a_down_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    down_reserved <= (SLOT_BITS + 1)'(LINE_SLOTS));
 
 endmodule

@@ -899,7 +899,18 @@ module bsa_transfer
   assign busy = dat_busy || dat_drop || token_busy || line_open || w_head_valid || b_head_valid
               || ac_head_valid || cd_head_valid || cd_owner || w_owner || cd_hold_valid || cd_open;
 
-  a_down_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dat_read |-> dn_in_ready);
-  a_b_order_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_issue |-> b_push_ready);
+  // checks wait for a first reset, as the partition's reset comes from a
+  // register of the top that can start released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_down_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) dat_read |-> dn_in_ready);
+  a_b_order_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    write_issue |-> b_push_ready);
 
 endmodule

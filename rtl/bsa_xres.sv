@@ -875,12 +875,24 @@ module bsa_xres
   assign busy = snoop_s2_valid || snoop_s3_valid || cluster_s2_valid || cluster_s3_valid
               || entry_s2_valid || entry_s3_valid || sweep_busy;
 
-  a_ar_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ar_fresh |-> ar_valid);
-  a_aw_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) aw_fresh |-> aw_valid);
-  a_one_decision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cluster_s3_valid && entry_s3_valid));
-  a_one_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // checks wait for a first reset, as the partition's reset comes from a
+  // register of the top that can start released
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_ar_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ar_fresh |-> ar_valid);
+  a_aw_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) aw_fresh |-> aw_valid);
+  a_one_decision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(cluster_s3_valid && entry_s3_valid));
+  a_one_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !((ar_take && ar_allocates) && sweep_take));
   // the decision inputs are only defined while a snoop is in S3
-  a_snoop_fast : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) snoop_s3_valid |-> !(park && take_data));
+  a_snoop_fast : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    snoop_s3_valid |-> !(park && take_data));
 
 endmodule
