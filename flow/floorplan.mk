@@ -11,4 +11,6 @@ export FLOORPLAN_MACRO_GAP = 0.54
 export FLOORPLAN_DENSITY_MAX = 70
 export FLOORPLAN_PIN_BAND = 0.48
 export GRID_M5_PITCH = 5.4
-export GRID_M5_OFFSET = 0.3
+# the first M5 strap pair stays clear of every SRAM pin edge, where a via of the grid would stand
+# 36 nm from the pin wires
+export GRID_M5_OFFSET = 1.5

@@ -34,17 +34,18 @@ proc track_positions {layer_name lo hi} {
   return $positions
 }
 
-# M5 tracks within 0.1 um of a pair of M5 straps, so that the straps reach the edge rows past the pins
+# M5 tracks at least 0.12 um clear of a pair of M5 straps; a pin any closer makes the grid cut the
+# strap short of the edge rows. The offset is the centre of the first strap, the pair is 0.312 wide.
 proc clear_of_straps {positions} {
   set pitch $::env(GRID_M5_PITCH)
   set offset $::env(GRID_M5_OFFSET)
   set clear {}
   foreach at $positions {
-    set phase [expr {fmod($at - $offset + 0.1, $pitch)}]
+    set phase [expr {fmod($at - $offset + 0.2, $pitch)}]
     if {$phase < 0} {
       set phase [expr {$phase + $pitch}]
     }
-    if {$phase > 0.512} {
+    if {$phase > 0.6} {
       lappend clear $at
     }
   }

@@ -1,12 +1,37 @@
 #!/usr/bin/env python3
-"""Clip the obstructions of a LEF abstract to the macro's outline.
+"""Clip the obstructions of a LEF abstract to the macro's outline, and give each pin its own drawn metal.
 
 The router writes the blocked layers of an abstract grown by their spacing, so they reach a little past
 the outline and cover the approach to every pin at the edge, from outside too.
+
+Near the edge the obstructions are drawn shapes, and the wire that continues a pin inward is one of
+them. A checker then sees the end of the pin abut a shape of another net, and flags the end-of-line
+keep-out of every wire that the top lands on the pin. Such a shape, of the pin's width and overlapping
+it or closer to its end than any other net may come, is taken into the pin.
 """
 import argparse
 import re
 import sys
+
+RECT = re.compile(r"(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
+LAYER = re.compile(r"\s*LAYER\s+(\S+)\s*;")
+
+
+# closer than the layers' least end-to-end spacing (40 nm on M4 to M7), a shape on the pin's own
+# track can only be the pin's metal
+END_GAP = 0.04
+
+
+def overlaps(first, second):
+    return (first[0] < second[2] + END_GAP and second[0] < first[2] + END_GAP
+            and first[1] < second[3] + END_GAP and second[1] < first[3] + END_GAP)
+
+
+def same_track(pin, shape):
+    vertical = (pin[2] - pin[0]) < (pin[3] - pin[1])
+    if vertical:
+        return abs(pin[0] - shape[0]) < 1e-6 and abs(pin[2] - shape[2]) < 1e-6
+    return abs(pin[1] - shape[1]) < 1e-6 and abs(pin[3] - shape[3]) < 1e-6
 
 
 def main():
@@ -19,35 +44,67 @@ def main():
         lines = stream.read().splitlines()
 
     width = height = None
-    inside_obs = False
-    clipped = 0
-    kept = []
-    for line in lines:
+    section = None
+    layer = None
+    pins = []
+    shapes = []
+    for number, line in enumerate(lines):
         size = re.match(r"\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", line)
         if size:
             width, height = float(size.group(1)), float(size.group(2))
-        if re.match(r"\s*OBS\b", line):
-            inside_obs = True
-        elif inside_obs and re.match(r"\s*END\b", line):
-            inside_obs = False
-        rect = re.match(r"(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
-        if inside_obs and rect:
-            if width is None:
-                sys.exit("clip_abstract: OBS before SIZE")
-            x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:])
-            box = (max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height))
-            if box != (x0, y0, x1, y1):
-                clipped += 1
-            if box[0] >= box[2] or box[1] >= box[3]:
-                continue
-            line = "{}RECT  {:g} {:g} {:g} {:g} ;".format(rect.group(1), *box)
-        kept.append(line)
+        if re.match(r"\s*PIN\b", line):
+            section = "pin"
+        elif re.match(r"\s*OBS\b", line):
+            section = "obs"
+        elif section and re.match(r"\s*END\s*$", line) and section == "obs":
+            section = None
+        elif re.match(r"\s*END\s+\S+", line) and section == "pin":
+            section = None
+        found = LAYER.match(line)
+        if found:
+            layer = found.group(1)
+        rect = RECT.match(line)
+        if rect and section:
+            box = [float(value) for value in rect.groups()[1:]]
+            (pins if section == "pin" else shapes).append([number, layer, box])
 
     if width is None:
         sys.exit("clip_abstract: no SIZE in " + args.source)
+
+    clipped = 0
+    dropped = set()
+    for number, layer, box in shapes:
+        clip = [max(box[0], 0.0), max(box[1], 0.0), min(box[2], width), min(box[3], height)]
+        if clip != box:
+            clipped += 1
+        if clip[0] >= clip[2] or clip[1] >= clip[3]:
+            dropped.add(number)
+        box[:] = clip
+
+    taken = 0
+    for number, layer, box in shapes:
+        if number in dropped:
+            continue
+        for pin in pins:
+            if pin[1] == layer and overlaps(pin[2], box) and same_track(pin[2], box):
+                pin[2] = [min(pin[2][0], box[0]), min(pin[2][1], box[1]), max(pin[2][2], box[2]), max(pin[2][3], box[3])]
+                dropped.add(number)
+                taken += 1
+                break
+
+    rewritten = {number: box for number, layer, box in pins + shapes}
+    kept = []
+    for number, line in enumerate(lines):
+        if number in dropped:
+            continue
+        if number in rewritten:
+            indent = RECT.match(line).group(1)
+            line = "{}RECT  {:g} {:g} {:g} {:g} ;".format(indent, *rewritten[number])
+        kept.append(line)
+
     with open(args.output, "w") as stream:
         stream.write("\n".join(kept) + "\n")
-    print(f"{args.output}: {clipped} obstructions clipped to {width:g} x {height:g}")
+    print(f"{args.output}: {clipped} obstructions clipped to {width:g} x {height:g}, {taken} taken into pins")
 
 
 if __name__ == "__main__":
