@@ -22,6 +22,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
 export HOLD_SLACK_MARGIN = 15
+# detailed routing gave back up to 27 ps of the slack that repair reached at the tree and global route
+export SETUP_SLACK_MARGIN = 25
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -33,7 +35,7 @@ export TAPCELL_TCL = $(PROJECT_HOME)/flow/tapcell.tcl
 
 export POST_SYNTH_TCL = $(PROJECT_HOME)/flow/keep_sdc.tcl
 export POST_PDN_TCL = $(PROJECT_HOME)/flow/floorplan_def.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/placed.tcl
 
 # clock tree, then timing repair against the budgets that follow the tree

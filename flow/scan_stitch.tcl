@@ -111,6 +111,28 @@ proc drive_port {name net} {
   global_connect
 }
 
+# a chain ends in one more scan flop, which loads 0 whenever it is not shifting, so that scan_out is
+# known from the first clock after reset even where the chain's last flop holds data with no reset
+proc end_flop {index clock previous near} {
+  set block [ord::get_db_block]
+  set name "scan_out_${index}_end"
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] $name]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] "${name}_low"]
+  set low [odb::dbNet_create $block "${name}_low"]
+  [$tie findITerm L] connect $low
+  [$flop findITerm D] connect $low
+  [$flop findITerm CLK] connect [input_net $clock]
+  [$flop findITerm SE] connect [input_net scan_en]
+  [$flop findITerm SI] connect $previous
+  lassign [centre $near] x y
+  foreach inst [list $flop $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  return [output_net $flop QN]
+}
+
 # columns of flops, each walked north in bands of rows and turning at every band, so that
 # a chain ends at the north edge where the scan pins are
 proc walk {flops columns} {
@@ -189,7 +211,8 @@ dict for {clock indexes} $chains {
       $si connect $previous
       set previous [output_net $inst QN]
     }
+    set previous [end_flop $index $clock $previous [lindex $order end]]
     drive_port "scan_out\[$index\]" $previous
-    puts "scan chain $index on $clock: [llength $order] flops"
+    puts "scan chain $index on $clock: [expr {[llength $order] + 1}] flops"
   }
 }
