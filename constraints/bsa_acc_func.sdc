@@ -34,12 +34,13 @@ set boundary_outputs [get_ports -filter "direction == output" {home_* sts_*}]
 set_output_delay {*}$clk_mean -max 400 $boundary_outputs
 set_output_delay {*}$clk_mean -min 0 $boundary_outputs
 
-# ace port: the top's 650 ps and 50 ps for the buffers, clamps and wires of its south strip
+# ace port: the top's 650 ps, and 50 ps for the input buffers and wires of its south strip or
+# 110 ps for the clamps, port buffers and wires behind the outputs
 set ace_inputs [get_ports -filter "direction == input" ace_*]
 set_input_delay {*}$clk_mean -max 700 $ace_inputs
 set_input_delay {*}$clk_mean -min 0 $ace_inputs
 set ace_outputs [get_ports -filter "direction == output" ace_*]
-set_output_delay {*}$clk_mean -max 700 $ace_outputs
+set_output_delay {*}$clk_mean -max 760 $ace_outputs
 set_output_delay {*}$clk_mean -min 0 $ace_outputs
 
 # scan: the top's 625 ps and 35 ps for its wires and clamps in the vdd band

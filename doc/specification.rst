@@ -129,7 +129,9 @@ The cycle at the boundary is shared between the levels as follows. Both
 sides launch from and capture into registers, so the partition's port
 budget is what the top keeps for its own clock to output, wires and clamps.
 The ACE ports pass only buffers and clamps in the top, so the partition's
-budget is the top's port budget plus those cells and their wires.
+budget is the top's port budget plus those cells and their wires. An ACE
+output passes both a clamp and a port buffer, which took 86 ps in the
+routed top at SS (run 22), so its share is 110 ps.
 
 ================================  =====================================  ====================
 Path                              Kept by the top                        Partition budget
@@ -137,7 +139,8 @@ Path                              Kept by the top                        Partiti
 top register to partition input   400 ps: clock to output, wire          input delay 400 ps
 partition output to top register  400 ps: clamp, wire, setup             output delay 400 ps
 ACE pin to partition input        650 ps port budget, 50 ps buffer, wire input delay 700 ps
-partition output to ACE pin       650 ps port budget, 50 ps clamp, wire  output delay 700 ps
+partition output to ACE pin       650 ps port budget, 110 ps clamp,      output delay 760 ps
+                                  port buffer, wire
 scan pins                         625 ps port budget, 35 ps wire, clamp  660 ps
 ================================  =====================================  ====================
 

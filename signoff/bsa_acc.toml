@@ -43,7 +43,7 @@ output_ns = [0.0, 0.4]
 name = ["ace_*"]
 modes = ["func"]
 input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.76]
 
 [[timing.port]]
 name = ["scan_*"]
