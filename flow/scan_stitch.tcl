@@ -117,7 +117,7 @@ proc end_flop {index clock previous near} {
   set block [ord::get_db_block]
   set name "scan_out_${index}_end"
   set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] $name]
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] "${name}_low"]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] "${name}_tie"]
   set low [odb::dbNet_create $block "${name}_low"]
   [$tie findITerm L] connect $low
   [$flop findITerm D] connect $low
