@@ -135,14 +135,39 @@ abstract-bsa_acc: $(view_stage_target)
 	  --outputs $(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/bsa_acc_$(corner).lib) $(VIEW_FOLDER)/bsa_acc.lef \
 	  -- $(MAKE) --no-print-directory abstract-corners
 
-.PHONY: abstract-corners
+.PHONY: abstract-corners abstract-bsa
+ABSTRACT_LEVEL ?= bsa_acc
+ABSTRACT_FOLDER = $(CURDIR)/$(BUILD)/$(ABSTRACT_LEVEL)/views
 abstract-corners:
-	mkdir -p $(VIEW_FOLDER)
-	{ echo "set ::clock_tree_built 1"; grep -v "^set_driving_cell" constraints/bsa_acc_func.sdc; } > $(call results,bsa_acc)/view.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(call orfs,bsa_acc) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=$(corner) \
-	  VIEW_STAGE=$(VIEW_STAGE) VIEW_FOLDER=$(VIEW_FOLDER) RUN_LOG_NAME_STEM=view_$(corner) > $(BUILD)/bsa_acc/view_$(corner).log 2>&1 \
-	  || { tail -20 $(BUILD)/bsa_acc/view_$(corner).log; exit 1; } ;)
-	$(PYTHON) scripts/clip_abstract.py $(VIEW_FOLDER)/bsa_acc_drawn.lef $(VIEW_FOLDER)/bsa_acc.lef
+	mkdir -p $(ABSTRACT_FOLDER)
+	{ echo "set ::clock_tree_built 1"; grep -v "^set_driving_cell" constraints/$(ABSTRACT_LEVEL)_func.sdc; } > $(call results,$(ABSTRACT_LEVEL))/view.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call orfs,$(ABSTRACT_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl CORNERS=$(corner) \
+	  VIEW_STAGE=$(VIEW_STAGE) VIEW_FOLDER=$(ABSTRACT_FOLDER) RUN_LOG_NAME_STEM=view_$(corner) > $(BUILD)/$(ABSTRACT_LEVEL)/view_$(corner).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(ABSTRACT_LEVEL)/view_$(corner).log; exit 1; } ;)
+	$(PYTHON) scripts/clip_abstract.py $(ABSTRACT_FOLDER)/$(ABSTRACT_LEVEL)_drawn.lef $(ABSTRACT_FOLDER)/$(ABSTRACT_LEVEL).lef
+
+# the top's own views, for the chip that instantiates it
+abstract-bsa: final-bsa
+	$(STAGE) abstract-bsa --stamp $(BUILD)/bsa/stamps/abstract \
+	  --inputs $(call results,bsa)/6_final.odb constraints/bsa_func.sdc flow/abstract.tcl scripts/clip_abstract.py \
+	  $(call flow_inputs,bsa) \
+	  --outputs $(foreach corner,$(VIEW_CORNERS),$(BUILD)/bsa/views/bsa_$(corner).lib) $(BUILD)/bsa/views/bsa.lef \
+	  -- $(MAKE) --no-print-directory abstract-corners ABSTRACT_LEVEL=bsa VIEW_STAGE=6_final
+
+# hand-off: GDS, netlists of both levels, parasitics, constraints of every mode, power intent, LEF
+# and Liberty of the top, and the IR reports of the last sign-off run where there is one
+HANDOFF := $(BUILD)/handoff
+views: abstract-bsa
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(call results,bsa)/6_final.gds $(HANDOFF)/bsa.gds
+	cat $(call results,bsa)/6_final.v $(call results,bsa_acc)/6_final.v > $(HANDOFF)/bsa.v
+	cp $(call results,bsa)/6_final.spef $(HANDOFF)/bsa.spef
+	cp $(call results,bsa_acc)/6_final.spef $(HANDOFF)/bsa_acc.spef
+	cp constraints/bsa_func.sdc constraints/bsa_acc_off.sdc constraints/bsa_scan_shift.sdc upf/bsa.upf $(HANDOFF)/
+	cp $(BUILD)/bsa/views/bsa.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/bsa/views/bsa_$(corner).lib) $(HANDOFF)/
+	for level in bsa bsa_acc; do for file in $(BUILD)/signoff/$$level/ir/*; do \
+	  [ -f $$file ] && cp $$file $(HANDOFF)/$${level}_ir_$$(basename $$file); done; done; true
+	ls -l $(HANDOFF)
 
 floorplan-bsa: abstract-bsa_acc
 FLOORPLAN_INPUTS_bsa = $(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/bsa_acc_$(corner).lib) $(VIEW_FOLDER)/bsa_acc.lef
@@ -165,9 +190,6 @@ check:
 	bash scripts/landing_checks.sh
 
 ci-flow: check-bsa_acc prove-bsa_acc
-
-views:
-	@echo "views: the hand-off views are built once the levels are routed" && false
 
 clean:
 	rm -rf $(BUILD)/bsa_acc $(BUILD)/bsa
