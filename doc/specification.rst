@@ -163,7 +163,10 @@ boundary channels' state lives on both sides. ``cfg_rst_n`` resets the
 ``pwr_acc_rst_n``, registered in the top. ``cfg_req`` crosses into ``clk``
 through a two-flop synchroniser, and the address and data that it qualifies
 are held stable by the master; the acknowledge crosses back the same way,
-and ``cfg_rdata`` is held stable while ``cfg_ack`` is high.
+and ``cfg_rdata`` is held stable while ``cfg_ack`` is high. ``cfg_clk``
+clocks only the two flip-flops of the acknowledge synchroniser and the end
+flip-flop of scan chain 7. The tree builder makes no tree for so few
+registers, so the flow puts one root buffer on it after the tree.
 
 ===========  ====================================  ========================
 Mode         Case analysis                         Clocks
@@ -249,7 +252,11 @@ around them, close to the snoop path. The area west of the row and above
 the keep-out holds the BIST controller. The 256-bit data paths run north to
 south over the tag macros on M5 and M7, since the macros block M1 to M4.
 Address channel pins are spread over the west and centre of both edges, and
-data channel pins over the centre.
+data channel pins over the centre. Every port has a buffer, which the flow
+moves to its pin after global placement, so that the pin sees one short
+wire into a known cell and the wire across the die is driven and repaired
+inside the level. The ACE outputs' port buffers stand behind their clamps
+in the south strip.
 
 The top's clock tree is balanced to the partition's insertion delay, which
 its timing views give, so that the registers on both sides of the boundary
@@ -261,7 +268,12 @@ registers on port paths. ``make boundary-skew`` measures both.
 
 Signals route on M1 to M7 at both levels, and M8 and M9 carry only power.
 The partition's grid ends in straps that serve as its VDDA and VSS pins,
-and the top's M8/M9 mesh reaches them. Bumps lie on a 40 um pitch,
+and the top's M8/M9 mesh reaches them. The M5 straps stand in pairs on a
+5.4 um pitch, the first centred at x = 1.5 um, so that no pair lies over an
+SRAM's pin edge, where a grid via would come within 40 nm of the pin wires.
+Pins on the north and south edges keep 0.12 um from either strap of a pair,
+because the grid cuts a strap short of the edge rows wherever a pin is
+closer. Bumps lie on a 40 um pitch,
 alternating supply and ground, VDDA over the partition and VDD over the
 north band and the south strip. Each bump feeds sign-off as several source
 points on the straps under its pad. VSS is one net joined in metal.
@@ -288,7 +300,9 @@ VDD to VDDA. Chains 0 to 5 run inside ``bsa_acc`` and reach ``scan_out``
 through clamps; chain 6 holds the top's ``clk`` flip-flops and chain 7 its
 ``cfg_clk`` flip-flops. Clock gates are instantiated through
 ``bsa_clock_gate``, with their test enable on ``scan_en``. Scan shift runs
-at 100 MHz.
+at 100 MHz. Each chain ends in one more scan flip-flop whose data input is
+tied low, so that ``scan_out`` is 0 from the first clock with ``scan_en``
+low, even where the chain's last flip-flop holds data without a reset.
 
 The chains are stitched by location after the first global placement. The
 figures below were traced on the routed netlists of both levels (``make
