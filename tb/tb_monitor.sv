@@ -187,6 +187,8 @@ module tb_monitor
     bit seen;
   } fast_t;
   fast_t fast_q[$];
+  localparam int SNOOP_ENTRIES = 4;
+  bit snoop_ac_sent[int];
   longint fast_checked;
   longint fast_exempt;
   longint fast_failed;
@@ -322,6 +324,8 @@ module tb_monitor
               : sb.by_id.exists(id) ? sb.by_id[id].line : '1,
               $sformatf("cpu_rsp kind %0d id %h data %0d shared %0d last %0d", kind, id, has_data, shared, last));
       sb.rsp(kind, id, has_data, shared, data, last);
+      if (kind == SNP_RESP && !sb.snoops.exists(id))
+        snoop_ac_sent.delete(id);
       if (has_data) begin
         rsp_data_beats_total++;
         if (window_on)
@@ -368,6 +372,11 @@ module tb_monitor
       {addr, snoop} = s.ac;
       trace(addr[43:6], $sformatf("ace_ac %b state %0d", snoop, sb.state(addr[43:6])));
       sb.ac(addr, snoop);
+      begin
+        tb_snoop sn = sb.snoop_on(addr[43:6]);
+        if (sn != null && sn.state == SN_CR)
+          snoop_ac_sent[sn.tag] = 1;
+      end
       last_ac_line = addr[43:6];
       ac_count++;
     end
@@ -376,11 +385,13 @@ module tb_monitor
       logic [37:0] line;
       logic [7:0] tag;
       tb_snoop sn;
+      bit behind;
       {op, line, tag} = s.snp;
       trace(line, $sformatf("cpu_snp op %0d tag %h state %0d", op, tag, sb.state(line)));
+      behind = snoops_short_of_entries();
       sn = sb.snoop(op, line, tag);
       if (sn.fast && acc_up() && !s.stop && !s.iso)
-        fast_q.push_back('{tag, cycle, cycle - last_snoop_cycle <= 3, 0});
+        fast_q.push_back('{tag, cycle, cycle - last_snoop_cycle <= 3 || behind, 0});
       last_snoop_cycle = cycle;
     end
     if (hs(s, CH_AR)) begin
@@ -442,6 +453,17 @@ module tb_monitor
       sb.wack();
   endfunction
 
+  // more unanswered snoops on the AC path than snoop entries means that one
+  // of them waits at the head of the snoop channel, which holds back every
+  // snoop behind it
+  function automatic bit snoops_short_of_entries();
+    int on_ac_path = 0;
+    foreach (sb.snoops[t])
+      if (sb.snoops[t].state == SN_AC || snoop_ac_sent.exists(t))
+        on_ac_path++;
+    return on_ac_path > SNOOP_ENTRIES;
+  endfunction
+
   function automatic void fast_rsp(int kind, int id);
     foreach (fast_q[i])
       if (kind == SNP_RESP && fast_q[i].tag == id) begin
@@ -490,6 +512,13 @@ module tb_monitor
     end
   endfunction
 
+  // a snoop taken at the release edge has already used the first cycle, and
+  // its answer in the cpu_rsp port register holds ready low for one cycle
+  function automatic bit answering_first_snoop();
+    return hs(p, CH_SNP) && s.valid[CH_RSP] === 1 && s.rsp[RSP_W-1 -: 2] == SNP_RESP
+           && s.rsp[RSP_W-3 -: 8] == p.snp[7:0];
+  endfunction
+
   // one cycle, at the clock edge
 
   function automatic void step();
@@ -507,7 +536,7 @@ module tb_monitor
           fail("ACE port accepts AR or AW while pwr_acc_stop is 1");
         if (check_first_cycle_snoop && release_cycle == cycle - 1 && s.ready[CH_SNP] !== 1)
           fail("cpu_snp_ready is not 1 in the first cycle after rst_n is released");
-        if (check_first_cycle_snoop && acc_release_cycle == cycle - 1 && s.ready[CH_SNP] !== 1)
+        if (check_first_cycle_snoop && acc_release_cycle == cycle - 1 && s.ready[CH_SNP] !== 1 && !answering_first_snoop())
           fail("cpu_snp_ready is not 1 in the first cycle after pwr_acc_rst_n is released");
         // the agent holds something that the scoreboard knows of
         if (sb.reads.size() + sb.writes.size() + sb.victims.size() + sb.valid_lines() > 0)
@@ -540,6 +569,7 @@ module tb_monitor
         fail("rst_n asserted while the scoreboard holds transactions (bench)");
       sb.reset();
       fast_q.delete();
+      snoop_ac_sent.delete();
       armed = 1;
     end
     in_reset_before = s.rst_n === 0;
