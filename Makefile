@@ -18,9 +18,10 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(DONT_USE)'
 results = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 flow_inputs = flow/stage.py flow/common.mk flow/floorplan.mk $(wildcard flow/$(1)/*) \
-  $(filter-out $(addprefix flow/,$(FLOW_REPORT_SCRIPTS)),$(wildcard flow/*.tcl))
+  $(filter-out $(addprefix flow/,$(FLOW_REPORT_SCRIPTS)),$(wildcard flow/*.tcl)) $(FLOW_INPUTS_$(1))
 FLOW_REPORT_SCRIPTS := picture.tcl report_timing.tcl check_placed.tcl abstract.tcl \
-  flat_design.tcl flat_timing.tcl boundary_skew.tcl level_parasitics.tcl
+  flat_design.tcl flat_timing.tcl boundary_skew.tcl level_parasitics.tcl clock_arrival.tcl
+FLOW_INPUTS_bsa := flow/clock_arrival.tcl
 
 .PHONY: all synth floorplan place model check ci-flow views clean
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
@@ -129,10 +130,12 @@ view_stage_target = $(if $(filter 6_final,$(VIEW_STAGE)),final-bsa_acc,cts-bsa_a
 
 abstract-bsa_acc: $(view_stage_target)
 	$(STAGE) abstract-bsa_acc --stamp $(BUILD)/bsa_acc/stamps/abstract \
-	  --inputs $(call results,bsa_acc)/$(VIEW_STAGE).odb constraints/bsa_acc_func.sdc flow/abstract.tcl scripts/clip_abstract.py \
+	  --inputs $(call results,bsa_acc)/$(VIEW_STAGE).odb constraints/bsa_acc_func.sdc flow/abstract.tcl flow/clock_arrival.tcl \
+	  scripts/clip_abstract.py \
 	  $(call flow_inputs,bsa_acc) \
 	  --env VIEW_STAGE \
-	  --outputs $(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/bsa_acc_$(corner).lib) $(VIEW_FOLDER)/bsa_acc.lef \
+	  --outputs $(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/bsa_acc_$(corner).lib $(VIEW_FOLDER)/bsa_acc_$(corner).arrival) \
+	  $(VIEW_FOLDER)/bsa_acc.lef \
 	  -- $(MAKE) --no-print-directory abstract-corners
 
 .PHONY: abstract-corners abstract-bsa
@@ -170,7 +173,8 @@ views: abstract-bsa
 	ls -l $(HANDOFF)
 
 floorplan-bsa: abstract-bsa_acc
-FLOORPLAN_INPUTS_bsa = $(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/bsa_acc_$(corner).lib) $(VIEW_FOLDER)/bsa_acc.lef
+FLOORPLAN_INPUTS_bsa = $(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/bsa_acc_$(corner).lib $(VIEW_FOLDER)/bsa_acc_$(corner).arrival) \
+  $(VIEW_FOLDER)/bsa_acc.lef
 
 # SRAM views without power for the power run, which counts each macro at the specification's figure
 SRAM_LIB_FOLDER := $(FLOW_HOME)/platforms/asap7/lib/NLDM

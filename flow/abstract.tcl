@@ -13,6 +13,27 @@ set_propagated_clock [all_clocks]
 # the model carries the tree's insertion delay in its arcs, not the source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(VIEW_FOLDER)/$::env(DESIGN_NAME)_$corner.lib
+# the mean clock arrival at the registers on port paths, from the clock pin, to which the top
+# balances its own; midway between early and late, as sign-off takes it
+source $::env(PROJECT_HOME)/flow/clock_arrival.tcl
+set sinks [dict create]
+foreach port [get_ports -filter "direction == input" *] {
+  if {[llength [get_property $port clocks]] || [string match scan_* [get_full_name $port]]} continue
+  foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+    dict set sinks [get_full_name $cell] $cell
+  }
+}
+foreach port [get_ports -filter "direction == output" *] {
+  if {[string match scan_* [get_full_name $port]]} continue
+  foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+    dict set sinks [get_full_name $cell] $cell
+  }
+}
+lassign [registers_mean_arrival [dict values $sinks]] mean count
+set stream [open $::env(VIEW_FOLDER)/$::env(DESIGN_NAME)_$corner.arrival w]
+puts $stream [format "%.1f %d" $mean $count]
+close $stream
+
 if {$corner eq "slow"} {
   # the bands kept free of M4 and M6 along the pin edges are left open in the view, since the
   # top's router is to land its vias on the pins there

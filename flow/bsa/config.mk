@@ -22,3 +22,5 @@ export PDN_TCL = $(PROJECT_HOME)/flow/bsa/pdn.tcl
 export SCAN_CHAINS = 6 clk 7 cfg_clk
 export SCAN_PLAIN_FLOPS = *.stage1*
 export SCAN_PARTITION_CHAINS = 0 1 2 3 4 5
+
+export POST_CTS_TCL = $(PROJECT_HOME)/flow/bsa/post_cts.tcl
