@@ -25,6 +25,18 @@ while y - PAD / 2 > 0:
     y -= PITCH
 
 
+# the M8 straps of flow/bsa/pdn.tcl; pdngen ends each M9 strap at the last M8 strap of its net,
+# so a feed point must lie within that span
+M8_WIDTH, M8_SPACE, M8_PITCH, M8_OFFSET = 1.6, 1.0, 8.0, 0.5
+
+
+def m8_span(net):
+    place = 1 if net == "VSS" else 0
+    first = M8_OFFSET + place * (M8_WIDTH + M8_SPACE)
+    last = first + M8_PITCH * int((DIE_HEIGHT - M8_WIDTH / 2 - first) // M8_PITCH)
+    return first - M8_WIDTH / 2, last + M8_WIDTH / 2
+
+
 # pdngen's offset places the centre line of the first strap of the group
 def straps(net):
     place = STRAP_NETS.index(net)
@@ -41,8 +53,10 @@ def main():
             net = supply if (row + column) % 2 == 0 else "VSS"
             for centre in straps(net):
                 if abs(centre - x) <= PAD / 2:
+                    low, high = m8_span(net)
                     for along in (-6.0, 0.0, 6.0):
-                        points[net].append((round(centre, 3), round(y + along, 3)))
+                        at = min(max(y + along, low + 0.5), high - 0.5)
+                        points[net].append((round(centre, 3), round(at, 3)))
     print("[power]")
     for net, found in points.items():
         items = ", ".join(f'["M9", {x}, {y}]' for x, y in found)
