@@ -94,3 +94,7 @@ reason = "bsa_transfer raises up_wr_send only with cd_write of a snoop entry, an
 module = "bsa_tbuf"
 text = ["if (SNOOP_MASK[i]) begin"]
 reason = "only snoop entries reach the RESPOND phase (a victim entry retires or waits for CD or kept beats at its CR), so a general entry picked for home_rsp is always in ACK or WBDATA"
+
+[[mutants.keep]]
+module = "bsa_tag_bank"
+reason = "Yosys writes the way update of the tag word (new_word[write_way[1:0] * WAY_BITS +: WAY_BITS]) as a part-select with a negative base, which Verilator reads as if the base were 0, so on that reading every tag write to ways 1 to 3 and 5 to 7 stores zeros and the bench fails with no mutant on"

@@ -934,8 +934,10 @@ package bsa_ref_pkg;
         sn.exp_data = 1;
         sn.exp_known = 1;
         sn.exp_beats = wr.wdata;
-      end else
+      end else begin
+        count("CR before the kept W beats of a snoop");
         sn.state = SN_WAIT_W;
+      end
     endfunction
 
     function void victim_without_data(tb_entry v);
@@ -950,7 +952,8 @@ package bsa_ref_pkg;
         v.vdata = wr.wdata;
         v.data_known = 1;
         retry(v.line);
-      end
+      end else
+        count("CR before the kept W beats of a victim");
     endfunction
 
     function void want_cd(tb_ac_item x);

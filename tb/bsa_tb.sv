@@ -735,6 +735,15 @@ module bsa_tb;
     cross_ac_writeback(n++, 1, 0, 0);
     cross_ac_writeback(n++, 0, 1, 12);
     u_home.rsp_ready_pct = 100;
+    // the CR without data comes ahead of the W beats that stand in for it
+    for (int delay = 1; delay <= 7; delay += 3) begin
+      int usual = u_cluster.hand_over_delay;
+      u_cluster.hand_over_delay = delay;
+      cross_ac_writeback(n++, 0, 1, 12);
+      cross_ac_writeback(n++, 1, 1, 16);
+      cross_ac_writeback(n++, 1, 1, 12, 1);
+      u_cluster.hand_over_delay = usual;
+    end
     // cancelled WriteBack, WACK after WB_DATA
     u_cluster.wack_extra = 60;
     cross_writeback(n++, 4, 0, 30, 1);
@@ -758,6 +767,7 @@ module bsa_tb;
     require("AR behind a snoop");
     require("AW crosses an AC snoop", 4);
     require("W beats answer a snoop", 6);
+    require("CR before the kept W beats of a snoop", 6);
     require("read into a full set", 4);
   endtask
 
@@ -822,6 +832,12 @@ module bsa_tb;
       victim_meets_writeback(b, 130 + b, b % 2, b < 2 ? 0 : 16);
       victim_meets_writeback(b, 134 + b, (b + 1) % 2, 12);
     end
+    for (int b = 0; b < 4; b++) begin
+      int usual = u_cluster.hand_over_delay;
+      u_cluster.hand_over_delay = 1 + b * 2;
+      victim_meets_writeback(b, 138 + b, 1, b % 2 ? 16 : 12);
+      u_cluster.hand_over_delay = usual;
+    end
     end_checks();
     require("victim eviction", 64);
     require("victim write-back", 16);
@@ -829,6 +845,7 @@ module bsa_tb;
     require("snoop waits for a victim's CR", 4);
     require("snoop cancels a victim write-back", 4);
     require("W beats answer a victim eviction", 6);
+    require("CR before the kept W beats of a victim", 4);
   endtask
 
   // reads into a set whose ways all wait for completions
@@ -898,7 +915,31 @@ module bsa_tb;
       b = line_of((round + 1) % 4, 210 + round, 951);
       order_deadlock(a, b, round);
     end
+    reads_beside_snoops();
     end_checks();
+  endtask
+
+  // reads of every ID while all the snoop entries wait for slow CRs; a snoop
+  // entry is never the last read of an ID
+  task automatic reads_beside_snoops();
+    u_home.grant_e_pct = 100;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 4; i++)
+        u_cluster.read(line_of(i, 180 + round, 970), AR_READ_UNIQUE, i);
+      wait_quiet(4000, "the lines to be snooped");
+      u_cluster.cr_delay_min = 60;
+      u_cluster.cr_delay_max = 60;
+      for (int i = 0; i < 4; i++)
+        cpu_takes(line_of(i, 180 + round, 970), 1);
+      cycles(12);
+      for (int i = 0; i < 16; i++)
+        u_cluster.read(line_of(i % 4, 190 + round, 971 + i / 4), AR_READ_SHARED, round * 16 + i);
+      wait_quiet(4000, "reads beside snoops");
+      u_cluster.cr_delay_min = 0;
+      u_cluster.cr_delay_max = 0;
+      for (int i = 0; i < 16; i++)
+        u_cluster.drop(line_of(i % 4, 190 + round, 971 + i / 4));
+    end
   endtask
 
   // the home agent holds every completion while the cluster fills the
@@ -989,6 +1030,7 @@ module bsa_tb;
 
   task automatic test_resets();
     bit [31:0] value;
+    longint released;
     quiet_knobs();
     make_pool(4, 16, 4, 3, 30);
     // pwr_acc_rst_n alone in traffic is ignored and counted
@@ -1073,10 +1115,22 @@ module bsa_tb;
         u_monitor.check_first_cycle_snoop = 1;
         pins_edge();
         rst_n = 1;
+        released = cycle;
       end
     join
     wait_quiet(2000, "the first snoop after rst_n");
     u_monitor.check_first_cycle_snoop = 0;
+    // the tag counters restart at rst_n, and take at most four counts a cycle
+    begin
+      bit [31:0] accesses, waiting;
+      longint since;
+      reg_read(REG_TAG_ACCESSES, accesses);
+      reg_read(REG_TAG_WAITING, waiting);
+      since = cycle - released;
+      if (accesses > 4 * since || waiting > 4 * since)
+        fail($sformatf("TAG_ACCESSES %0d and TAG_WAITING %0d, %0d cycles after rst_n", accesses, waiting, since));
+      note($sformatf("TAG_ACCESSES %0d and TAG_WAITING %0d, %0d cycles after rst_n", accesses, waiting, since));
+    end
     sb.protocol_errors++;
     reg_expect(REG_CONTROL, 0, 32'h3, " (write pending across the rst_n release)");
     reg_expect(REG_PROTOCOL_ERRORS, 1, 32'hffff, " (completion in the first cycle after rst_n)");
@@ -1351,6 +1405,8 @@ module bsa_tb;
     u_cluster.b_ready_pct = 100;
     u_cluster.r_ready_pct = 100;
 
+    every_id();
+
     // a WriteBack with a strobe low leaves its line unique
     line = line_of(2, 44, 79);
     fill_line(line, AR_READ_UNIQUE, 1);
@@ -1361,6 +1417,42 @@ module bsa_tb;
     cpu_takes(line, 1);
     wait_quiet(2000, "the snoop of the refused WriteBack's line");
     end_checks();
+  endtask
+
+  // every ACE ID has four WriteBacks and a read outstanding, with B held back
+  // and slow completions, when a refused AW and AR of the same ID arrive,
+  // whose SLVERR must wait for them. The reads' lines have tags with every
+  // other bit set and are snooped together at the end, so that the snoops
+  // wait in the queue with each address bit 1 in some of them.
+  task automatic every_id();
+    line_t wide_lines[$];
+    u_home.grant_e_pct = 100;
+    for (int id = 0; id < 64; id++) begin
+      int pattern = id % 2 ? 28'haaa_aaaa : 28'h555_5555;
+      line_t read_line = line_of(id % 4, 250 + id % 6, pattern ^ id);
+      for (int k = 0; k < 4; k++)
+        u_cluster.read(line_of(k, 200 + id % 48, 900 + id), AR_READ_UNIQUE, id);
+      wait_quiet(4000, "the fills of one ID");
+      u_home.delay_min = 20;
+      u_home.delay_max = 20;
+      u_cluster.b_ready_pct = 0;
+      for (int k = 0; k < 4; k++) begin
+        u_cluster.store(line_of(k, 200 + id % 48, 900 + id));
+        u_cluster.write_back(line_of(k, 200 + id % 48, 900 + id), id);
+      end
+      u_cluster.raw_aw(id, {line_of(id % 4, 42, 79), 6'd0}, 3'b000, 1, 2);
+      u_cluster.read(read_line, AR_READ_SHARED, id);
+      u_cluster.raw_ar(id, {line_of(id % 4, 40, 79), 6'd0}, 4'b0000);
+      cycles(60);
+      u_cluster.b_ready_pct = 100;
+      wait_quiet(4000, "the transactions of one ID");
+      u_home.delay_min = 0;
+      u_home.delay_max = 0;
+      wide_lines.push_back(read_line);
+    end
+    foreach (wide_lines[i])
+      cpu_takes(wide_lines[i], i % 2);
+    wait_quiet(8000, "the snoops of lines with wide tags");
   endtask
 
   // run: sequence
