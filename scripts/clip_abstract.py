@@ -5,10 +5,11 @@ The router writes the blocked layers of an abstract grown by their spacing, so t
 the outline and cover the approach to every pin at the edge, from outside too.
 
 Near the edge the obstructions are drawn shapes, and the wire that continues a pin inward is one of
-them. A checker then sees the end of the pin abut a shape of another net, and flags the end-of-line
-keep-out of every wire that the top lands on the pin. Such a shape, of the pin's width and overlapping
-it or closer to its end than any other net may come, is taken into the pin, and so is a shape
-that touches the pin's metal, such as a jog to the next track.
+them, drawn over the pin. A checker then sees the end of the pin inside a shape of another
+instance, and flags the end-of-line keep-out of every wire that the top lands on the pin. Such a
+shape, on the pin's track and overlapping it further than the writer's growth of a shape's ends,
+is dropped, and the pin reaches as far as the shape without that growth. Shapes that only touch
+the pin are left, because the writer's growth can join the shapes of two nets.
 """
 import argparse
 import re
@@ -18,26 +19,26 @@ RECT = re.compile(r"(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 LAYER = re.compile(r"\s*LAYER\s+(\S+)\s*;")
 
 
-# closer than the layers' least end-to-end spacing (40 nm on M4 to M7), a shape on the pin's own
-# track can only be the pin's metal
-END_GAP = 0.04
+# the view writer grows each drawn shape by up to 50 nm at its ends, so only a shape that runs
+# further than that along the pin's own track is taken for the pin's metal
+END_BLOAT = 0.05
 
 
-def overlaps(first, second):
-    return (first[0] < second[2] + END_GAP and second[0] < first[2] + END_GAP
-            and first[1] < second[3] + END_GAP and second[1] < first[3] + END_GAP)
+def overlaps(pin, shape):
+    vertical = (pin[2] - pin[0]) < (pin[3] - pin[1])
+    if vertical:
+        run = min(pin[3], shape[3]) - max(pin[1], shape[1])
+    else:
+        run = min(pin[2], shape[2]) - max(pin[0], shape[0])
+    return run > END_BLOAT
 
 
-def touches(first, second):
-    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
-
-
-# the drawn band along the edges, where the view keeps each shape as it is
-BAND = 1.0
-
-
-def in_band(box, width, height):
-    return box[3] <= BAND or box[1] >= height - BAND or box[2] <= BAND or box[0] >= width - BAND
+# a shape without the writer's growth at both ends of its run
+def shrunk(pin, shape):
+    vertical = (pin[2] - pin[0]) < (pin[3] - pin[1])
+    if vertical:
+        return [shape[0], shape[1] + END_BLOAT, shape[2], shape[3] - END_BLOAT]
+    return [shape[0] + END_BLOAT, shape[1], shape[2] - END_BLOAT, shape[3]]
 
 
 def same_track(pin, shape):
@@ -94,32 +95,17 @@ def main():
             dropped.add(number)
         box[:] = clip
 
-    # a drawn shape that overlaps or touches the metal of a pin is that pin's net; shapes on the
-    # pin's own track closer than the end-to-end spacing are too. Only shapes within the drawn
-    # band along the edges count, so that the closed remainder of a layer never joins a pin.
     taken = 0
-    extra = {}
-    pin_groups = {}
-    for pin in pins:
-        pin_groups.setdefault((pin[1], id(pin)), [pin[2]])
-    for pin in pins:
-        group = pin_groups[(pin[1], id(pin))]
-        grown = True
-        while grown:
-            grown = False
-            for number, layer, box in shapes:
-                if number in dropped or layer != pin[1] or not in_band(box, width, height):
-                    continue
-                if any(touches(member, box) for member in group) or same_track(pin[2], box) and overlaps(pin[2], box):
-                    if same_track(pin[2], box):
-                        pin[2][:] = [min(pin[2][0], box[0]), min(pin[2][1], box[1]), max(pin[2][2], box[2]), max(pin[2][3], box[3])]
-                        group[0] = pin[2]
-                    else:
-                        extra.setdefault(pin[0], []).append(list(box))
-                        group.append(box)
-                    dropped.add(number)
-                    taken += 1
-                    grown = True
+    for number, layer, box in shapes:
+        if number in dropped:
+            continue
+        for pin in pins:
+            if pin[1] == layer and same_track(pin[2], box) and overlaps(pin[2], box):
+                grown = shrunk(pin[2], box)
+                pin[2][:] = [min(pin[2][0], grown[0]), min(pin[2][1], grown[1]), max(pin[2][2], grown[2]), max(pin[2][3], grown[3])]
+                dropped.add(number)
+                taken += 1
+                break
 
     rewritten = {number: box for number, layer, box in pins + shapes}
     kept = []
@@ -129,9 +115,6 @@ def main():
         if number in rewritten:
             indent = RECT.match(line).group(1)
             line = "{}RECT  {:g} {:g} {:g} {:g} ;".format(indent, *rewritten[number])
-            for box in extra.get(number, []):
-                kept.append(line)
-                line = "{}RECT  {:g} {:g} {:g} {:g} ;".format(indent, *box)
         kept.append(line)
 
     with open(args.output, "w") as stream:
