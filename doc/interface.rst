@@ -37,10 +37,10 @@ scan_out          out  8      scan chain outputs
 ================  ===  =====  =====================================================
 
 In the RTL the scan ports are tied off, and the chains are stitched in the
-layout. ``scan_out`` carries the last flip-flop of each chain, so outside
-scan shift it follows functional state and may be unknown after reset,
-since the last flip-flop of a chain need not be reset. It is to be read
-only while ``scan_en`` is high.
+layout. ``scan_out`` carries the last flip-flop of each chain, a scan
+flip-flop whose data input is tied low, so it is 0 from the first clock
+edge with ``scan_en`` low and carries the chain while ``scan_en`` is high.
+It is to be read only while ``scan_en`` is high.
 
 CPU side (home agent)
 ~~~~~~~~~~~~~~~~~~~~~

@@ -221,9 +221,11 @@ the height on the 0.27 um row pitch and the width on the 0.054 um site
 pitch, the die is 251.316 x 193.32 um (1.300 to 1, 53.96%). Scan stitching,
 the clock tree and timing repair add about a fifth of the cell area, so
 routed utilization is about 65%. The arrangement below keeps its order if
-the die grows. One change followed the freeze, at commit 73e2913, for a
-failing test (a WriteBack that crosses its line's AC snoop with the CR
-first); it adds 2.7% of cells and keeps the die.
+the die grows. Two changes followed the freeze, each for a failing test or
+report: commit 73e2913 (a WriteBack that crosses its line's AC snoop with
+the CR first), which adds 2.7% of cells and keeps the die, and commit
+a70d12e, which holds the partition's assertions until its first reset and
+adds no cell.
 
 =========================  =========================================  ======================================
 Region                     Extent (um, origin south-west)             Content
@@ -306,26 +308,26 @@ low, even where the chain's last flip-flop holds data without a reset.
 
 The chains are stitched by location after the first global placement. The
 figures below were traced on the routed netlists of both levels (``make
-scan-sim``, commit 83e5e8c), which also shifted patterns through every
-chain. The partition holds 17,085 scan flip-flops and the top 1,837, of
-which one is on ``cfg_clk``.
+scan-sim``, partition of commit b6bbd2c and top of commit b2a3313), which
+also shifted patterns through every chain. The partition holds 17,124 scan
+flip-flops and the top 1,839, of which two are on ``cfg_clk``; each count
+includes the chain end flip-flops.
 
 =====  =======  ======  =====  ========  ==================
 Chain  Clock    Supply  Flops  Output    Load at 10 ns (us)
 =====  =======  ======  =====  ========  ==================
-0-4    clk      VDDA    2,848  true      28.48
-5      clk      VDDA    2,845  inverted  28.45
-6      clk      VDD     1,836  true      18.36
-7      cfg_clk  VDD     1      inverted  0.01
+0-5    clk      VDDA    2,854  true      28.54
+6      clk      VDD     1,837  inverted  18.37
+7      cfg_clk  VDD     2      true      0.02
 =====  =======  ======  =====  ========  ==================
 
 Every link inverts, so a chain of an odd number of flip-flops returns its
-input inverted. The longest chain sets the shift time: a load takes 2,848
+input inverted. The longest chain sets the shift time: a load takes 2,854
 cycles of 10 ns (28.5 us), and the unload of one pattern overlaps the load
 of the next. The top needs a chain of its own for each clock, and no chain
 may cross from VDD to VDDA, so two of the eight scan pin pairs serve the
 top and six the partition. Six partition chains hold a load to 28.5 us,
-against 34.2 us for five and 170.9 us for one.
+against 34.2 us for five and 171.2 us for one.
 
 The layout flow times ``func`` with ``scan_en`` free, so that the shift
 paths and the scan enable's tree are repaired for hold as well; sign-off
