@@ -55,7 +55,7 @@ cases: $(BUILD)/files.f
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) --top-module bsa_tb \
 	  -Mdir $(BUILD)/cases/obj -f $(BUILD)/cases/files.f -o bsa_tb > $(BUILD)/cases/verilate.log 2>&1 \
 	  || { tail -40 $(BUILD)/cases/verilate.log; exit 1; }
-	cd $(BUILD)/cases && for test in regs crossing sets; do \
+	cd $(BUILD)/cases && for test in regs crossing sets order; do \
 	    ./obj/bsa_tb +test=$$test +period_ns=$(PERIOD) > $$test.log 2>&1; \
 	    if grep -q 'BENCH PASS' $$test.log; then echo "$$test passes on the broken RTL"; exit 1; fi; \
 	    echo "$$test: $$(grep -m1 '^ERROR' $$test.log)"; \

@@ -306,13 +306,17 @@ module bsa_tb;
   // end of every test: the cluster writes back and drops what it holds, the
   // CPU takes every line, and memory must hold the latest value of each
 
-  task automatic end_checks(bit counters = 1);
+  task automatic end_checks(bit counters = 1, bit power_down = 0);
     bit [31:0] value;
     u_cluster.random_on = 0;
     u_home.c_enable = 0;
     wait_quiet(40000, "traffic to end");
+    if (power_down)
+      drop_clean_lines();
     u_cluster.flush();
     wait_quiet(40000, "the cluster flush");
+    if (power_down)
+      idle_after_flush();
     u_home.sweep();
     wait_quiet(80000, "the CPU sweep");
     u_home.check_memory();
@@ -329,6 +333,37 @@ module bsa_tb;
       reg_expect(REG_AC_SNOOPS, sb.ac_sent, '1, " (AC_SNOOPS)");
     end
     report_counts();
+  endtask
+
+  // clean lines leave the cluster silently, so that the flush eviction has
+  // a victim for each of them
+  function automatic void drop_clean_lines();
+    line_t lines[$];
+    foreach (u_cluster.cst[l])
+      if (u_cluster.cst[l] inside {L_SC, L_UC} && !u_cluster.line_busy(l))
+        lines.push_back(l);
+    foreach (lines[n])
+      u_cluster.drop(lines[n]);
+  endfunction
+
+  // power-down after the run: the flush eviction must clear every way and
+  // every transient entry must be free, or pwr_acc_idle stays low. The CR
+  // responses are held back, so that the flush evictions occupy entries
+  // down to the lowest ones.
+  task automatic idle_after_flush();
+    int lines = sb.valid_lines();
+    u_cluster.cr_delay_min = 120;
+    u_cluster.cr_delay_max = 200;
+    pins_edge();
+    pwr_acc_stop = 1;
+    wait_idle_pin(1, 20000 + lines * 40, "after pwr_acc_stop at the end of the run");
+    wait_quiet(4000, "the flush evictions");
+    u_cluster.cr_delay_min = 0;
+    u_cluster.cr_delay_max = 0;
+    if (sb.valid_lines() != 0)
+      fail($sformatf("pwr_acc_idle rose while the shadow tag holds %0d lines", sb.valid_lines()));
+    reg_expect(REG_VALID_LINES, 0, 32'h3fff, " (after the flush eviction at the end of the run)");
+    note($sformatf("flush eviction of %0d lines at the end of the run", lines));
   endtask
 
   // a run fails when it never made a meeting that it is there to make
@@ -757,7 +792,7 @@ module bsa_tb;
       back_to_back_fills(b, 150 + b, 6, 600);
     end
     note("crossing: one-set cases done");
-    end_checks();
+    end_checks(1, 1);
     require("snoop waits for WriteBack beats", 4);
     require("snoop cancels a sent WriteBack", 2);
     require("snoop meets a CleanUnique waiting", 2);
@@ -838,7 +873,7 @@ module bsa_tb;
       victim_meets_writeback(b, 138 + b, 1, b % 2 ? 16 : 12);
       u_cluster.hand_over_delay = usual;
     end
-    end_checks();
+    end_checks(1, 1);
     require("victim eviction", 64);
     require("victim write-back", 16);
     require("read into a full set", 64);
@@ -916,7 +951,9 @@ module bsa_tb;
       order_deadlock(a, b, round);
     end
     reads_beside_snoops();
-    end_checks();
+    write_backs_behind_held_rsp();
+    deepest_entries();
+    end_checks(1, 1);
   endtask
 
   // reads of every ID while all the snoop entries wait for slow CRs; a snoop
@@ -940,6 +977,74 @@ module bsa_tb;
       for (int i = 0; i < 16; i++)
         u_cluster.drop(line_of(i % 4, 190 + round, 971 + i / 4));
     end
+  endtask
+
+  // WriteBacks whose WACK comes while their WB_DATA waits for cpu_rsp. An
+  // entry is free only when both are done, so the read that follows must
+  // not reuse the entry number of any of them.
+  task automatic write_backs_behind_held_rsp();
+    line_t lines[$];
+    line_t behind = line_of(0, 70, 991);
+    u_home.grant_e_pct = 100;
+    for (int i = 0; i < 6; i++) begin
+      lines.push_back(line_of(i % 4, 60 + i, 990));
+      u_cluster.read(lines[i], AR_READ_UNIQUE, i);
+    end
+    wait_quiet(4000, "the lines to be written back");
+    foreach (lines[i])
+      u_cluster.store(lines[i]);
+    u_cluster.wack_extra = 40;
+    u_home.rsp_ready_pct = 0;
+    foreach (lines[i])
+      u_cluster.write_back(lines[i], i);
+    cycles(150);
+    u_cluster.read(behind, AR_READ_SHARED, 7);
+    cycles(150);
+    u_home.rsp_ready_pct = 100;
+    wait_quiet(4000, "the WriteBacks behind a held cpu_rsp");
+    u_cluster.wack_extra = 0;
+    u_cluster.drop(behind);
+  endtask
+
+  // WriteBacks hold every general entry but five while the home agent holds
+  // their COMP, and then an AR and an AW come in one cycle. The port may take
+  // both, so the pair gets the last entries that requests can reach, and the
+  // WriteBack's data must still be its own.
+  task automatic deepest_entries();
+    line_t dirty[$];
+    line_t fresh = line_of(2, 75, 993);
+    int fill = sb.tb_entries - 9;
+    longint seen;
+    string taken = "";
+    u_home.grant_e_pct = 100;
+    for (int i = 0; i <= fill; i++) begin
+      dirty.push_back(line_of(i % 4, 76 + i / 4, 992));
+      u_cluster.read(dirty[i], AR_READ_UNIQUE, i % 8);
+    end
+    wait_quiet(4000, "the lines to be written back");
+    foreach (dirty[i])
+      u_cluster.store(dirty[i]);
+    u_home.delay_min = 600;
+    u_home.delay_max = 600;
+    seen = u_home.n_req;
+    for (int i = 0; i < fill; i++)
+      u_cluster.write_back(dirty[i], i % 8);
+    for (int n = 0; n < 400 && u_home.n_req < seen + fill; n++)
+      @(posedge clk);
+    cycles(8);
+    u_cluster.read(fresh, AR_READ_SHARED, 9);
+    u_cluster.write_back(dirty[fill], 10);
+    cycles(100);
+    foreach (u_home.active_req[id])
+      if (id >= fill)
+        taken = {taken, $sformatf(" %0d", id)};
+    note($sformatf("the AR and AW behind %0d WriteBacks took entries%s", fill, taken));
+    u_home.delay_min = 0;
+    u_home.delay_max = 0;
+    foreach (u_home.pending[i])
+      u_home.pending[i].eligible = cycle;
+    wait_quiet(8000, "the WriteBacks in the deepest entries");
+    u_cluster.drop(fresh);
   endtask
 
   // the home agent holds every completion while the cluster fills the
@@ -1016,7 +1121,7 @@ module bsa_tb;
       if (level > 1)
         randomize_knobs(level);
     end
-    end_checks();
+    end_checks(1, 1);
   endtask
 
   task automatic test_backpressure();
@@ -1419,7 +1524,7 @@ module bsa_tb;
     end_checks();
   endtask
 
-  // every ACE ID has four WriteBacks and a read outstanding, with B held back
+  // every ACE ID has six WriteBacks and a read outstanding, with B held back
   // and slow completions, when a refused AW and AR of the same ID arrive,
   // whose SLVERR must wait for them. The reads' lines have tags with every
   // other bit set and are snooped together at the end, so that the snoops
@@ -1430,20 +1535,24 @@ module bsa_tb;
     for (int id = 0; id < 64; id++) begin
       int pattern = id % 2 ? 28'haaa_aaaa : 28'h555_5555;
       line_t read_line = line_of(id % 4, 250 + id % 6, pattern ^ id);
-      for (int k = 0; k < 4; k++)
-        u_cluster.read(line_of(k, 200 + id % 48, 900 + id), AR_READ_UNIQUE, id);
+      line_t lines[$];
+      lines.delete();
+      for (int k = 0; k < 6; k++)
+        lines.push_back(line_of(k % 4, 200 + id % 48, (k < 4 ? 900 : 1100) + id));
+      foreach (lines[k])
+        u_cluster.read(lines[k], AR_READ_UNIQUE, id);
       wait_quiet(4000, "the fills of one ID");
       u_home.delay_min = 20;
       u_home.delay_max = 20;
       u_cluster.b_ready_pct = 0;
-      for (int k = 0; k < 4; k++) begin
-        u_cluster.store(line_of(k, 200 + id % 48, 900 + id));
-        u_cluster.write_back(line_of(k, 200 + id % 48, 900 + id), id);
+      foreach (lines[k]) begin
+        u_cluster.store(lines[k]);
+        u_cluster.write_back(lines[k], id);
       end
       u_cluster.raw_aw(id, {line_of(id % 4, 42, 79), 6'd0}, 3'b000, 1, 2);
       u_cluster.read(read_line, AR_READ_SHARED, id);
       u_cluster.raw_ar(id, {line_of(id % 4, 40, 79), 6'd0}, 4'b0000);
-      cycles(60);
+      cycles(80);
       u_cluster.b_ready_pct = 100;
       wait_quiet(4000, "the transactions of one ID");
       u_home.delay_min = 0;

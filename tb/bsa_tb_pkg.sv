@@ -191,16 +191,17 @@ package bsa_tb_pkg;
 
   function automatic beat_t line_beat(line_t line, int unsigned version, int beat);
     beat_t d;
-    d[31:0] = version;
+    bit [31:0] fill = mix(mix(line[31:0], version), 32'(beat * 8 + 9));
+    d[31:0] = {fill[15:0], 16'(version)};
     d[63:32] = line[31:0];
-    d[95:64] = {24'(beat), 2'b00, line[37:32]};
+    d[95:64] = {fill[31:7], 1'(beat), line[37:32]};
     for (int i = 3; i < 8; i++)
       d[i*32 +: 32] = mix(mix(line[31:0], version), 32'(beat * 8 + i));
     return d;
   endfunction
 
   function automatic int unsigned beat_version(beat_t d);
-    return d[31:0];
+    return d[15:0];
   endfunction
 
   function automatic bit line_data_ok(line_t line, int unsigned version, beat_t d0, beat_t d1);
