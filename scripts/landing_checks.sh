@@ -23,7 +23,7 @@ step() {
 step "installed tools" make --no-print-directory tools-check
 step "SRAM views without power" make --no-print-directory sram-power-views
 
-step "sign-off of the sources" signoff run signoff/bsa.toml --only lock,design,bench,coverage
+step "sign-off of the sources" signoff run signoff/bsa.toml --only lock,design,bench,coverage,mutants
 step "reference model" python3 -m pytest -q tests/test_bsa_ref.py
 step "power-down and power-up simulation" make --no-print-directory power-sim
 step "memory BIST simulation" make --no-print-directory bist-sim
