@@ -30,6 +30,14 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 19   top, frozen RTL, routed           7f5aa87  GDS                +34.5     0           +13.4      0         0    1,317
 20   partition, sign-off               7f5aa87  sign-off           +16.8     0           +9.3       n/a       0    14,909
 21   top, sign-off                     7f5aa87  sign-off           +39.5     0           +13.4      n/a       18   1,317
+22   partition, pins, port buffers     (d)      GDS                -11.2     -29.6       +9.2       3,541     n/a  n/a
+23   top, clamped ACE port buffers     (d)      GDS                -50.1     -182.8      +11.3      n/a       n/a  n/a
+24   partition, routed                 b6bbd2c  GDS                +66.3     0           +11.7      562       0    15,018
+25   partition, sign-off               b6bbd2c  sign-off           +55.9     0           +9.9       n/a       0    15,018
+26   top, clock balance                f134fde  GDS                +86.3     0           +11.1      n/a       n/a  n/a
+27   top, sign-off (g)                 f134fde  sign-off           n/a       n/a         n/a        n/a       n/a  n/a
+28   top, routed                       b2a3313  GDS                +63.9     0           +8.5       2         0    1,320
+29   top, sign-off                     b2a3313  sign-off           +64.1     0           +8.4       n/a       0    1,320
 ===  ================================  =======  =================  ========  ==========  =========  ========  ===  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -44,8 +52,11 @@ give the worst setup slack at SS and hold slack at FF over every mode,
 with extracted parasitics. DRC is the router's count, and for sign-off
 the deck's markers. (d) A scratch build before the flow changes that the record describes were committed. (e)
 Setup and hold met in both modes at every corner; static drop failed
-(4.86% on VDDA, 5.32% on VSS). (f) No access to any of 1,738 pins.
+(4.86% on VDDA, 5.32% on VSS). (f) No access to any of 1,738 pins. (g)
+Stopped after the routing, LVS and IR checks, which found the faults that
+run record 05 describes.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
-to 19) and First whole sign-off of both levels (runs 20 and 21).
+to 19), First whole sign-off of both levels (runs 20 and 21) and Pins,
+port buffers and clock balance; second whole sign-off (runs 22 to 29).
