@@ -10,96 +10,86 @@ hardened partition `bsa_acc` on the switched supply VDDA with ten SRAMs.
 
 ![Routed top level bsa](doc/images/bsa_routed.png)
 
-The picture is the routed top (commit 7f5aa87), made by `make
+The picture is the routed top (commit b2a3313), made by `make
 pictures` with `flow/picture.tcl`: the partition `u_acc` fills the die
 between the south strip of ACE buffers and clamps and the north band of the
 CPU port, register port, power control and clamps, with the M8 and M9 mesh
 over it and the process-monitor keep-out at the south-west corner.
 `doc/images/bsa_acc_routed.png` shows the routed partition.
 
-**Status: not signed off.** Both levels are routed to GDS at the frozen RTL
-(commit 4c9cedc) and have had a whole sign-off run; the items that fail are
-listed in `signoff/pending` and below. One RTL change followed the freeze
-(commit 73e2913) and is not yet laid out.
+**Status: not signed off.** Both levels are routed to GDS and have had a
+whole sign-off run with `--record` (partition laid out at commit b6bbd2c,
+top at commit b2a3313). The partition's run ended SIGNOFF OPEN with every
+check passed but mutants; the top's ended SIGNOFF FAIL on 156 routing markers at the
+partition's pins, which then went into `signoff/pending`, and the routing
+check run again alone ended OPEN. Bench, coverage, gate-level runs and
+mutants were run again at both levels on the bench of commit a83527a. What stays open is
+listed below and in `signoff/pending`.
 
 ## Targets
 
-Layout figures come from the routed levels of commit 7f5aa87 (RTL frozen
-at 4c9cedc), sign-off figures from whole runs of `signoff run` on that
-layout; the testbench of those runs was that of commit 4c9cedc.
+Layout figures come from the routed levels named above, sign-off figures
+from the whole runs on them (`runs/signoff.csv` holds their recorded
+figures), and bench figures from the twelve runs of the bench as it stands.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | partition +16.8 ps, top +39.5 ps | whole sign-off runs |
-| hold at SS, TT and FF | >= 0 | partition +9.3 ps, top +13.4 ps (both at FF) | whole sign-off runs |
-| timing across the levels, flat | >= 0 | setup +37.3 ps (SS), hold +6.1 ps (FF), boundary paths +37.3 / +34.5 ps | `make flat-timing PARASITICS=spef` |
-| clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means -0.1 ps (SS) and +10.9 ps (FF) apart, worst pair 35.8 ps | `make boundary-skew PARASITICS=spef` |
-| cfg_clk, scan shift | 100 MHz each | met in every mode (scan_shift slack +1.07 ns at the top) | whole sign-off runs |
-| fast-path snoop latency | at most 6 cycles | 6 | bench run `latency`, commit a29b0b8 |
-| forward toward the home agent | 12.8 GB/s | 17.07 GB/s | bench run `workload`, commit a29b0b8 |
-| forward toward the cluster | 12.8 GB/s | 17.07 GB/s | bench run `workload`, commit a29b0b8 |
-| tag accesses per bank and busy cycle | 1.0 | 1.000 | bench run `workload`, commit a29b0b8 |
-| instances | about 50,000 (12,000 VDD, 38,000 VDDA) | 116,352 cells and 10 SRAMs: 9,244 VDD, 107,108 VDDA | `make targets` |
-| outline | 1.3 to 1 at 54% | 251.316 x 193.32 um (1.300), 54.0% at synthesis, 63.3% routed | `make targets` |
-| keep-out 25 x 25 um, south-west | no cells, no wire below M8 | 0 cells, 0 wires, 0 vias at either level | `make targets` |
-| signal layers | M1 to M7; M8, M9 power | 1,358,395 signal wires and 1,315,608 vias on M1 to M7 | `make targets` |
-| SLVT share | at most 25% | 0% | `make targets` |
-| DRC and LVS | clean | partition: no router marker, DRC and LVS pass; top: 694 router markers and 18 DRC markers (open) | whole sign-off runs |
-| static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.47%, VSS 1.74% (open); top VDD 0.44% | whole sign-off runs |
-| power at the workload, TT | | partition 36.4 mW (16.6 mW of it the SRAMs' figures), top 2.4 mW | whole sign-off runs |
-| scan chains | every chain shifts | 8 of 8 chains, 2,848 flops the longest | `make scan-sim` on the routed netlists |
-| four-state power-down and power-up | clamps at value, snoops answered | 13 of 14 checks; the failing one is `scan_out` unknown outside shift | `make power-sim NETLIST=...` |
-| memory BIST on all ten SRAMs | pass | pass, start refused while busy | `make bist-sim NETLIST=...` |
-| no control output unknown after reset | none | none (every output but `scan_out` is known) | `make xcheck-sim NETLIST=...` |
-| line and branch coverage | 90% each | partition 99.7% and 99.1% (commit 02682da, all twelve runs), top 98.8% and 97.5% | coverage check of each level |
+| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | partition +55.9 ps, top +64.1 ps | whole sign-off runs |
+| hold at SS, TT and FF | >= 0 | partition +9.9 ps, top +8.4 ps (both at FF) | whole sign-off runs |
+| timing across the levels, flat | >= 0 | setup +36.2 ps (SS), hold +3.0 ps (FF), in all three modes | `make flat-timing PARASITICS=spef` |
+| clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 26.4 ps (SS) and 19.0 ps (FF) apart, worst pair 56.6 ps | `make boundary-skew PARASITICS=spef` |
+| cfg_clk, scan shift | 100 MHz each | met in every mode at both levels | whole sign-off runs |
+| fast-path snoop latency | at most 6 cycles | 6 | bench run `latency` |
+| forward toward the home agent | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
+| forward toward the cluster | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
+| tag accesses per bank and busy cycle | 1.0 | 1.000 | bench run `workload` |
+| instances | about 50,000 (12,000 VDD, 38,000 VDDA) | 117,199 cells and 10 SRAMs: 9,377 VDD, 107,822 VDDA | `make targets TARGETS_STAGE=6_final` |
+| outline | 1.3 to 1 at 54% | 251.316 x 193.32 um (1.300), 54.5% at synthesis, 63.6% routed | `make targets TARGETS_STAGE=6_final` |
+| keep-out 25 x 25 um, south-west | no cells, no wire below M8 | 0 cells, 0 wires, 0 vias at either level | `make targets TARGETS_STAGE=6_final` |
+| signal layers | M1 to M7; M8, M9 power | 1,293,317 signal wires and 1,269,940 vias on M1 to M7 | `make targets TARGETS_STAGE=6_final` |
+| SLVT share | at most 25% | 0% | `make targets TARGETS_STAGE=6_final` |
+| DRC and LVS | clean | partition: DRC, LVS and routing pass; top: DRC and LVS pass, 156 end-of-line markers of the routing check at the partition's pins (open) | whole sign-off runs |
+| static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.41%, VSS 0.29%; top VDD 0.42%, VDDA 0.83%, VSS 0.54% | whole sign-off runs |
+| power at the workload, TT | | partition 34.5 mW (16.3 mW of it the SRAMs' figures), top 36.7 mW with the partition (34.5 mW of it) | whole sign-off runs |
+| scan chains | every chain shifts | 8 of 8 chains, 2,854 flops the longest | `make scan-sim` on the routed netlists |
+| four-state power-down and power-up | clamps at value, snoops answered | 14 of 14 checks | `make power-sim NETLIST=...` on the routed netlists |
+| memory BIST on all ten SRAMs | pass | 9 of 9 checks, start refused while busy | `make bist-sim NETLIST=...` |
+| no control output unknown after reset | none | 5 of 5 checks, no output of the top unknown | `make xcheck-sim NETLIST=...` |
+| line and branch coverage | 90% each | partition 99.75% and 99.16%, top 100% and 99.71% | coverage check of each level |
+| mutants | 85% caught, 70% in control logic | partition 24 of 30 and 13 of 20; top 25 of 30 and 19 of 20 | mutants check of each level |
 
 ## Closed and open
 
 Closed: the specification, review table and models; the RTL, frozen at
-commit 4c9cedc with the die derived from its counted area; the testbench
-(all 12 runs pass, coverage above 90%); constraints for every mode; both
-levels through clock trees, routing and GDS, with the partition's views
-written one corner a session; sign-off timing in every mode and corner at
-both levels; the partition's routing, DRC, LVS, equivalence and gate-level
-checks; the scan shift, BIST and flat timing checks on the routed netlists.
+commit 4c9cedc with two later changes for failing tests (commits 73e2913
+and a70d12e); the testbench (all twelve runs pass); constraints for every
+mode; both levels routed to GDS; at the partition every sign-off check but
+mutants; at the top timing in every mode and corner, electrical, clocks,
+constraints, crossings, equivalence, gate-level runs, power, IR drop on all
+three nets and LVS; flat timing, boundary skew, scan shift, power-down,
+BIST, reset and layout-target checks on the final netlists.
 
 Open (each item also stands in `signoff/pending`):
 
-* Static IR drop in the partition on VSS, 1.74% against 0.5%: the M5 straps
-  stop short of the edge rows beside the pins.
-* The mutants check refuses at the top, because with no mutant on the
-  latency run times out on the RTL as that check reads it; the cause is
-  not found.
-* The top: router markers where its M5 wires meet the partition's north
-  pins, 18 DRC markers of M4 spacing, slew on status outputs that cross the
-  band unbuffered, the ACE outputs with no buffer behind their clamps, no
-  tree on the two-register `cfg_clk`, and the top's gate-level runs, where
-  the partition's RTL assertions fire from random starts before its reset.
-  The scan enable's crossings between clocks in scan_shift were mended
-  after the whole run (commit 05c2322, one clock on both clock ports in
-  shift): on the routed top, `signoff run --only
-  crossings,constrained,exceptions,sdc,clocks` then passed crossings,
-  constrained, exceptions and sdc, with `clocks` open on `cfg_clk`.
-* The partition's constraint audit timed out after an hour, so its sdc,
-  exceptions, constrained and clocks checks were not judged.
-* The RTL changed once after freeze, at commit 73e2913, for a failing
-  test: with `+hand_over_delay=4` a dirty line was lost when a WriteBack
-  crossed its AC snoop and the CR answered without data before the W beats
-  (miss 4 in `tb/README.rst`). The bench passes with it; the layout and
-  sign-off figures above are from before it and have not been made again.
-  The new path is reached by none of the twelve runs.
-* Two runs outside the twelve fail (misses 5 and 6 in `tb/README.rst`):
-  `+test=random +seed=4` answers a fast-path snoop later than 6 cycles, and
-  `+test=power +hold_cr_pct=0` finds `cpu_snp_ready` low in the first
-  cycle after `pwr_acc_rst_n`.
-* `scan_out` is unknown after reset outside shift, which one check of the
-  power-down and reset simulations does not allow.
+* Mutants at both levels miss the overall bar: the partition catches
+  24 of 30 (26 needed) and 13 of 20 in control logic (14 needed), the top 25
+  of 30. The survivors, and why no test yet reaches each, are listed in
+  `tb/README.rst`; several are reachable by no legal input, and a proof
+  that none changes an output did not settle.
+* The top's routing check finds 156 end-of-line keep-out markers at 78 of
+  the partition's pins, where a shape of the partition's view abuts or
+  overlaps a pin's end. The view draws pins' continuations and other nets'
+  wire ends, grown by up to 50 nm, as obstructions; taking abutting shapes
+  into the pin removed the markers but once made another net's wire part of
+  a pin (a false short), so only shapes that overlap a pin on its own track
+  by more than 50 nm are taken (run record 05).
+* The top's level check stays open while the partition's run is open.
 * The design is 2.3 times the planned 50,000 instances; the plan's figures
   are estimates, and the transient buffer is too small a part of the size
   for its range to matter.
 * The power intent's load check runs on the synthesized netlists; it does
   not parse the routed top netlist.
-* The sign-off runs were made without `--record`.
+* The bench's known weaknesses are listed in `tb/README.rst`.
 
 ## Using the repository
 
@@ -108,6 +98,7 @@ Open (each item also stands in `signoff/pending`):
 | `make check` | the landing checks that CI runs (`.ci/run` installs what they need and calls it) |
 | `make final-bsa` | both levels from synthesis to GDS, the partition's views between them, in `build/` |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | one level to that stage, with a timing report in `build/LEVEL/reports` |
+| `make views` | the hand-off views in `build/handoff`: GDS, netlists, parasitics, constraints of every mode, power intent, the top's LEF and Liberty at three corners, and the IR reports of the last sign-off run |
 | `make sram-power-views` | the SRAM Liberty copies without power that the power run needs |
 | `signoff run signoff/bsa_acc.toml`, then `signoff run signoff/bsa.toml` | sign-off of each level |
 | `make scan-sim NETLIST_ACC=... NETLIST_TOP=...` | every scan chain traced and shifted on the given netlists |
@@ -117,8 +108,9 @@ Open (each item also stands in `signoff/pending`):
 | `make -C tb runs` | every testbench run |
 | `make model` | the two Murphi models (not in CI; needs the `rumur` package) |
 
-In a fresh clone at commit 4216e2a, `.ci/run` (which installs its packages
-and calls `make check`) printed 16 passed, 0 failed.
+In a fresh clone at commit 83891e6, `.ci/run` (which installs its packages
+and calls `make check`) printed 16 passed, 0 failed, in about 20 minutes with
+mutants included.
 
 Sign-off is the installed `signoff` command, which the project needs. The
 synthesis, layout, simulation and equivalence tools, their versions and the
