@@ -54,6 +54,10 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 43   partition, sign-off               866e540  sign-off           +20.2     0           +9.4       n/a       0      15,195
 44   top, sign-off but levels (k)      866e540  sign-off           +40.3     0           +11.7      n/a       0      1,305
 45   top, sign-off                     2290725  sign-off           +40.3     0           +11.7      n/a       0      1,305
+46   partition, clean checkout (l)     d1945a2  GDS                +6.6      0           +9.9       4,123     0      15,195
+47   top, clean checkout (l)           d1945a2  GDS                +29.4     0           +12.4      0         0      1,305
+48   partition, sign-off (l)           d1945a2  sign-off           +20.2     0           +9.4       n/a       0      15,195
+49   top, sign-off (l)                 d1945a2  sign-off           +40.3     0           +11.7      n/a       0      1,305
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -77,12 +81,14 @@ and gate-level checks only. Rows 35 and 36 are a scratch build of branch
 ``fix-f1``, merged at commit 1c26f82. (j) Placement, macros, grid, LVS,
 routing, timing, electrical, power and IR checks only; failed on static
 drop (VDDA 0.61%). (k) Every check but the level check, which needs the
-partition's whole run, and the record.
+partition's whole run, and the record. (l) ``make signoff`` in a fresh
+clone with an empty build folder.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
 to 19), First whole sign-off of both levels (runs 20 and 21), Pins, port
 buffers and clock balance; second whole sign-off (runs 22 to 29), Exact
 partition view; third sign-off of the top (runs 30 and 31), Partition
-mutants, the F1 deadlock and the partition's sign-off (runs 32 to 36) and
-Partition grid and sign-off of the F1 change (runs 37 to 45).
+mutants, the F1 deadlock and the partition's sign-off (runs 32 to 36),
+Partition grid and sign-off of the F1 change (runs 37 to 45) and Sign-off
+from a clean checkout (runs 46 to 49).

@@ -17,32 +17,29 @@ power control and clamps, with the M8 and M9 mesh over it and the
 process-monitor keep-out at the south-west corner. `doc/images` also holds
 the routed partition.
 
-**Status: signed off.** Both levels were laid out at commit 866e540 (the
-RTL of the F1 change, merged at commit 1c26f82, and the partition's extra
-VDDA strap) and signed off whole with `--record` on that layout: the
-partition's run, on commit 866e540, ended SIGNOFF PASS, and so did the
-top's, on commit 2290725, whose level check reads the partition's result.
-Between those commits only documents, the Makefile's `signoff` target and
-the pending list (emptied) changed, and after them only documents and run
-records. The project's own checks pass on the routed netlists. The steps
-were run one by one (`make final-bsa`, `signoff run` on each level, `make
-own-checks`), which is what `make signoff` does; `make signoff` itself has
-not yet been run from a clean checkout. What stays open is listed below.
+**Status: signed off.** `make signoff`, run in a fresh clone of commit
+d1945a2 with an empty build folder, rebuilt both levels from synthesis to
+GDS, ended SIGNOFF PASS on the partition and then on the top (whose level
+check reads the partition's result), passed every own check and wrote the
+hand-off views, with status 0 (run record "Sign-off from a clean
+checkout", runs 46 to 49). Its layout and every figure equal those of the
+layout of commit 866e540 and its whole sign-off runs (runs 41 to 45),
+which were built one step at a time. What stays open is listed below.
 
 ## Targets
 
-Layout figures come from the routed levels of commit 866e540, sign-off
-figures from the whole runs on them (`runs/signoff.csv` holds their
-recorded figures, and the run table in `runs/` names the runs), and bench
-figures from the twelve runs of the bench of commit 866e540.
+Layout, sign-off and own-check figures come from the `make signoff` run on
+commit d1945a2 (runs 46 to 49 of the run table in `runs/`; `runs/signoff.csv`
+holds the recorded figures), whose layout is that of commit 866e540, and
+bench figures from the twelve runs of the bench of commit 866e540.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | partition +20.2 ps, top +40.3 ps | whole sign-off runs |
-| hold at SS, TT and FF | >= 0 | partition +9.4 ps, top +11.7 ps (both at FF) | whole sign-off runs |
+| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | partition +20.2 ps, top +40.3 ps | `make signoff` |
+| hold at SS, TT and FF | >= 0 | partition +9.4 ps, top +11.7 ps (both at FF) | `make signoff` |
 | timing across the levels, flat | >= 0 | setup +6.6 ps (SS), hold +4.5 ps (SS) and +4.8 ps (FF), worst of the three modes | `make flat-timing PARASITICS=spef` |
 | clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 29.9 ps (SS) and 9.5 ps (FF) apart, worst pair 54.6 ps | `make boundary-skew PARASITICS=spef` |
-| cfg_clk, scan shift | 100 MHz each | met in every mode at both levels | whole sign-off runs |
+| cfg_clk, scan shift | 100 MHz each | met in every mode at both levels | `make signoff` |
 | fast-path snoop latency | at most 6 cycles | 6 | bench run `latency` |
 | forward toward the home agent | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
 | forward toward the cluster | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
@@ -52,15 +49,15 @@ figures from the twelve runs of the bench of commit 866e540.
 | keep-out 25 x 25 um, south-west | no cells, no wire below M8 | 0 cells, 0 wires, 0 vias at either level | `make targets TARGETS_STAGE=6_final` |
 | signal layers | M1 to M7; M8, M9 power | 1,306,484 signal wires and 1,287,178 vias on M1 to M7 | `make targets TARGETS_STAGE=6_final` |
 | SLVT share | at most 25% | 0% | `make targets TARGETS_STAGE=6_final` |
-| DRC and LVS | clean | DRC, LVS and routing pass at both levels | whole sign-off runs |
-| static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.42%, VSS 0.46%; top VDD 0.46%, VDDA 0.89%, VSS 0.58% | whole sign-off runs |
-| power at the workload, TT | | partition 37.4 mW (16.8 mW of it the SRAMs'); top 39.8 mW with the partition | whole sign-off runs |
+| DRC and LVS | clean | DRC, LVS and routing pass at both levels | `make signoff` |
+| static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.42%, VSS 0.46%; top VDD 0.46%, VDDA 0.89%, VSS 0.58% | `make signoff` |
+| power at the workload, TT | | partition 37.4 mW (16.8 mW of it the SRAMs'); top 39.8 mW with the partition | `make signoff` |
 | scan chains | every chain shifts | 8 of 8 chains, 2,854 flops the longest | `make scan-sim` on the routed netlists |
 | four-state power-down and power-up | clamps at value, snoops answered | 14 of 14 checks | `make power-sim NETLIST=...` on the routed netlists |
 | memory BIST on all ten SRAMs | pass | 9 of 9 checks, start refused while busy | `make bist-sim NETLIST=...` |
 | no control output unknown after reset | none | 5 of 5 checks, no output of the top unknown | `make xcheck-sim NETLIST=...` |
-| line and branch coverage | 90% each | partition 100% and 99.89%, top 100% and 99.81% | whole sign-off runs |
-| mutants | 85% caught, 70% in control logic | partition 26 of 30 and 14 of 20; top 26 of 30 and 20 of 20 | whole sign-off runs |
+| line and branch coverage | 90% each | partition 100% and 99.89%, top 100% and 99.81% | `make signoff` |
+| mutants | 85% caught, 70% in control logic | partition 26 of 30 and 14 of 20; top 26 of 30 and 20 of 20 | `make signoff` |
 
 SRAM figures rest on the macros' abstract and typical-only views and are
 estimates, as the sign-off command notes for timing, power and IR drop.
@@ -78,8 +75,6 @@ the power intent's load check on the synthesized and the routed netlists.
 
 Open, none of which is a sign-off item:
 
-* `make signoff` has not been run as one command from a clean checkout;
-  its steps were run one by one on this tree (status above).
 * Both mutants checks meet their bars with no margin (26 of 30 over all
   modules at each level). The survivors, and why no test reaches each, are
   listed in the testbench document (Iksan-BSA testbench, section Mutants);
