@@ -874,6 +874,7 @@ module bsa_tb;
       u_cluster.hand_over_delay = usual;
     end
     victims_in_low_entries();
+    retry_victim_low_entry();
     end_checks(1, 1);
     require("victim eviction", 64);
     require("victim write-back", 16);
@@ -912,6 +913,80 @@ module bsa_tb;
     u_cluster.cr_delay_max = 0;
     if (u_monitor.ac_count - seen != sets)
       fail($sformatf("%0d AC snoops for %0d reads into full sets", u_monitor.ac_count - seen, sets));
+  endtask
+
+  // A victim entry below entry 4. The port takes an AR only with five general
+  // entries free, so a read's victim never gets lower, but a read that
+  // retries takes its victim entry with one free. Reads of another set hold
+  // entries 0 to 3 while eight reads into one set and a ninth, which must
+  // retry, take the entries above them. Slow victims of reads into the full
+  // sets of the last step take the entries from 27 down, and entries 0 to 3
+  // are freed so that the victims go on down to entry 4. The first of the
+  // eight reads then gets its data and is stored into, and the retry evicts
+  // that line into the highest free entry while the read's own entry is
+  // still in use.
+  task automatic retry_victim_low_entry();
+    line_t blockers[$];
+    line_t waiting[$];
+    line_t retried = line_of(1, 170, 1218);
+    int full_sets = 20;
+    int entry = -1;
+    longint seen;
+    u_home.grant_e_pct = 100;
+    u_home.delay_min = 5000;
+    u_home.delay_max = 5000;
+    seen = u_home.n_req;
+    for (int i = 0; i < 4; i++) begin
+      blockers.push_back(line_of(2, 171, 1200 + i));
+      u_cluster.read(blockers[i], AR_READ_SHARED, 20 + i);
+    end
+    for (int n = 0; n < 400 && u_home.n_req < seen + 4; n++)
+      @(posedge clk);
+    for (int i = 0; i < 8; i++) begin
+      waiting.push_back(line_of(1, 170, 1210 + i));
+      u_cluster.read(waiting[i], AR_READ_UNIQUE, 24 + i);
+    end
+    for (int n = 0; n < 400 && u_home.n_req < seen + 12; n++)
+      @(posedge clk);
+    u_cluster.read(retried, AR_READ_SHARED, 32);
+    cycles(40);
+
+    // victims from the top down to the entries above the retrying read
+    u_home.delay_min = 0;
+    u_home.delay_max = 0;
+    u_cluster.cr_delay_min = 800;
+    u_cluster.cr_delay_max = 800;
+    for (int s = 0; s < full_sets; s++)
+      u_cluster.read(line_of(s % 4, 150 + s / 4, 1109), AR_READ_SHARED, 40 + s);
+    cycles(300);
+    foreach (u_home.pending[i])
+      foreach (blockers[k])
+        if (u_home.pending[i].line == blockers[k])
+          u_home.pending[i].eligible = cycle;
+    cycles(200);
+
+    // the first waiting read settles and the retry evicts its line
+    u_cluster.cr_delay_min = 0;
+    u_cluster.cr_delay_max = 0;
+    foreach (u_home.pending[i])
+      if (u_home.pending[i].line == waiting[0])
+        u_home.pending[i].eligible = cycle;
+    for (int n = 0; n < 400 && !(u_cluster.state_of(waiting[0]) inside {L_UC, L_UD}); n++)
+      @(posedge clk);
+    u_cluster.store(waiting[0]);
+    for (int n = 0; n < 2000 && entry < 0; n++) begin
+      pins_edge();
+      if (cpu_req_valid && cpu_req_ready && cpu_req_op == WRITEBACK && cpu_req_addr == waiting[0])
+        entry = cpu_req_id;
+    end
+    note($sformatf("the retry's victim was written back from entry %0d", entry));
+    foreach (u_home.pending[i])
+      u_home.pending[i].eligible = cycle;
+    wait_quiet(8000, "a retry's victim in a low entry");
+    foreach (waiting[i])
+      u_cluster.drop(waiting[i]);
+    foreach (blockers[i])
+      u_cluster.drop(blockers[i]);
   endtask
 
   // reads into a set whose ways all wait for completions
