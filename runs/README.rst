@@ -58,6 +58,8 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 47   top, clean checkout (l)           d1945a2  GDS                +29.4     0           +12.4      0         0      1,305
 48   partition, sign-off (l)           d1945a2  sign-off           +20.2     0           +9.4       n/a       0      15,195
 49   top, sign-off (l)                 d1945a2  sign-off           +40.3     0           +11.7      n/a       0      1,305
+50   partition, bench checks (m)       6a53fb6  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
+51   top, bench checks (m)             6a53fb6  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -82,7 +84,8 @@ and gate-level checks only. Rows 35 and 36 are a scratch build of branch
 routing, timing, electrical, power and IR checks only; failed on static
 drop (VDDA 0.61%). (k) Every check but the level check, which needs the
 partition's whole run, and the record. (l) ``make signoff`` in a fresh
-clone with an empty build folder.
+clone with an empty build folder. (m) Lock, design, bench, coverage and
+mutants checks only, on the tree of commit 6a53fb6 before it was committed.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
@@ -90,5 +93,6 @@ to 19), First whole sign-off of both levels (runs 20 and 21), Pins, port
 buffers and clock balance; second whole sign-off (runs 22 to 29), Exact
 partition view; third sign-off of the top (runs 30 and 31), Partition
 mutants, the F1 deadlock and the partition's sign-off (runs 32 to 36),
-Partition grid and sign-off of the F1 change (runs 37 to 45) and Sign-off
-from a clean checkout (runs 46 to 49).
+Partition grid and sign-off of the F1 change (runs 37 to 45), Sign-off
+from a clean checkout (runs 46 to 49) and A victim in a low entry, and two
+bench corrections withdrawn (runs 50 and 51).

@@ -24,7 +24,14 @@ check reads the partition's result), passed every own check and wrote the
 hand-off views, with status 0 (run record "Sign-off from a clean
 checkout", runs 46 to 49). Its layout and every figure equal those of the
 layout of commit 866e540 and its whole sign-off runs (runs 41 to 45),
-which were built one step at a time. What stays open is listed below.
+which were built one step at a time. Commit 6a53fb6 then changed the
+testbench alone: the sets run now puts a victim with data into entry 3,
+which catches partition mutant 22. The lock, design, bench, coverage and
+mutants checks of both levels passed on that bench (runs 50 and 51, run
+record "A victim in a low entry, and two bench corrections withdrawn").
+The whole sign-off was not repeated on it. Of its other checks, the
+gate-level bench check and the power check read the testbench, the latter
+only its workload run, which did not change. What stays open is listed below.
 
 ## Targets
 
@@ -57,7 +64,7 @@ bench figures from the twelve runs of the bench of commit 866e540.
 | memory BIST on all ten SRAMs | pass | 9 of 9 checks, start refused while busy | `make bist-sim NETLIST=...` |
 | no control output unknown after reset | none | 5 of 5 checks, no output of the top unknown | `make xcheck-sim NETLIST=...` |
 | line and branch coverage | 90% each | partition 100% and 99.89%, top 100% and 99.81% | `make signoff` |
-| mutants | 85% caught, 70% in control logic | partition 26 of 30 and 14 of 20; top 26 of 30 and 20 of 20 | `make signoff` |
+| mutants | 85% caught, 70% in control logic | partition 26 of 30 and 14 of 20; top 26 of 30 and 20 of 20; with the current bench partition 27 of 30 and 14 of 20, top unchanged | `make signoff`; runs 50 and 51 |
 
 SRAM figures rest on the macros' abstract and typical-only views and are
 estimates, as the sign-off command notes for timing, power and IR drop.
@@ -75,12 +82,12 @@ the power intent's load check on the synthesized and the routed netlists.
 
 Open, none of which is a sign-off item:
 
-* Both mutants checks meet their bars with no margin (26 of 30 over all
-  modules at each level). The survivors, and why no test reaches each, are
+* The partition's control-logic bar (14 of 20) and the top's bar over all
+  modules (26 of 30) are met with no margin. The survivors, and why no test reaches each, are
   listed in the testbench document (Iksan-BSA testbench, section Mutants);
   several are reachable by no legal input, and the timing-only ones change
   cycle counts that no document bounds.
-* `make -C tb cases` catches 15 of its 16 broken copies of the RTL; the
+* `make -C tb cases` catches 18 of its 19 broken copies of the RTL; the
   one left, a fast-path answer that is late only while every snoop entry
   is busy, passes the order and power runs (Iksan-BSA testbench, section
   Running).
@@ -94,10 +101,12 @@ Open, none of which is a sign-off item:
 * The design is 2.4 times the planned 50,000 instances; the plan's figures
   are estimates, and the transient buffer is too small a part of the size
   for its range to matter.
-* Two seeded runs outside the bench's twelve fail, power with
-  `+hold_cr_pct=100` seed 20 and random seed 9, each the same way on the
-  RTL before the F1 change. They and the bench's other known weaknesses
-  are listed in the testbench document (section Known weaknesses).
+* Four seeded runs outside the bench's twelve fail: power with
+  `+hold_cr_pct=100` seed 20 and random seeds 9, 11 and 12. Seeds 20 and 9
+  are bench errors against the interface, whose corrections were tried and
+  let mutants through; 11 and 12 were not analysed. They and the bench's
+  other known weaknesses are listed in the testbench document (section
+  Known weaknesses).
 
 ## Using the repository
 
