@@ -82,7 +82,12 @@ of the bench of commit 866e540, but for the cycles of
 still passes the order and power runs. The two patches written against the
 withdrawn corrections stay as cases of the checks as they stand.
 
-Not run: the whole sign-off of either level on the new bench. The checks
-above read only the RTL; of the others, the gate-level bench check and the
-power check read the testbench, the power check only its workload run,
-which did not change.
+The gate-level bench check (``signoff run --only gatesim``) then passed on
+the new bench at both levels, with the routed netlists of runs 46 and 47::
+
+    PASS  gatesim      24 of 24 items passed, 1252 s
+    PASS  gatesim      24 of 24 items passed, 512 s
+
+Not run: the whole sign-off of either level on the new bench. Of the
+checks not run on it, only the power check reads the testbench, and only
+its workload run, which did not change.

@@ -85,7 +85,8 @@ routing, timing, electrical, power and IR checks only; failed on static
 drop (VDDA 0.61%). (k) Every check but the level check, which needs the
 partition's whole run, and the record. (l) ``make signoff`` in a fresh
 clone with an empty build folder. (m) Lock, design, bench, coverage and
-mutants checks only, on the tree of commit 6a53fb6 before it was committed.
+mutants checks, on the tree of commit 6a53fb6 before it was committed, and
+the gate-level bench check on the routed netlists of runs 46 and 47.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11

@@ -29,9 +29,11 @@ testbench alone: the sets run now puts a victim with data into entry 3,
 which catches partition mutant 22. The lock, design, bench, coverage and
 mutants checks of both levels passed on that bench (runs 50 and 51, run
 record "A victim in a low entry, and two bench corrections withdrawn").
-The whole sign-off was not repeated on it. Of its other checks, the
-gate-level bench check and the power check read the testbench, the latter
-only its workload run, which did not change. What stays open is listed below.
+The gate-level bench check then passed on it at both levels, on the
+routed netlists of the `make signoff` run. The whole sign-off was not
+repeated on that bench; of the checks not run on it, only the power check
+reads the testbench, and only its workload run, which did not change. What
+stays open is listed below.
 
 ## Targets
 
