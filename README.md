@@ -40,7 +40,8 @@ stays open is listed below.
 Layout, sign-off and own-check figures come from the `make signoff` run on
 commit d1945a2 (runs 46 to 49 of the run table in `runs/`; `runs/signoff.csv`
 holds the recorded figures), whose layout is that of commit 866e540, and
-bench figures from the twelve runs of the bench of commit 866e540.
+bench figures from the twelve runs of the bench of commit 6a53fb6, which
+equal those of the bench of commit 866e540.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -77,16 +78,16 @@ Closed: the specification, review table and models; the RTL, frozen at
 commit 4c9cedc with three later changes for failing tests (commits 73e2913,
 a70d12e and c7c6c39, the last for the deadlock of review case F1); the
 testbench (all twelve runs pass); constraints for every mode; both levels
-routed to GDS and signed off, with every check of the sign-off command
-passing at each; flat timing, boundary skew, scan shift, power-down, BIST,
+routed to GDS and signed off by `make signoff` from a clean checkout, with
+every check of the sign-off command passing at each; flat timing, boundary skew, scan shift, power-down, BIST,
 reset and layout-target checks on the final netlists (`make own-checks`);
 the power intent's load check on the synthesized and the routed netlists.
 
 Open, none of which is a sign-off item:
 
 * The partition's control-logic bar (14 of 20) and the top's bar over all
-  modules (26 of 30) are met with no margin. The survivors, and why no test reaches each, are
-  listed in the testbench document (Iksan-BSA testbench, section Mutants);
+  modules (26 of 30) are met with no margin. The survivors, and why no
+  test reaches each, are listed in the testbench document (Iksan-BSA testbench, section Mutants);
   several are reachable by no legal input, and the timing-only ones change
   cycle counts that no document bounds.
 * `make -C tb cases` catches 18 of its 19 broken copies of the RTL; the
@@ -106,9 +107,12 @@ Open, none of which is a sign-off item:
 * Four seeded runs outside the bench's twelve fail: power with
   `+hold_cr_pct=100` seed 20 and random seeds 9, 11 and 12. Seeds 20 and 9
   are bench errors against the interface, whose corrections were tried and
-  let mutants through; 11 and 12 were not analysed. They and the bench's
-  other known weaknesses are listed in the testbench document (section
-  Known weaknesses).
+  let mutants through; 12 fails as 9 does, and 11 was not analysed. They
+  and the bench's other known weaknesses are listed in the testbench
+  document (section Known weaknesses).
+* The twelve bench runs take close to the 40 s that the sign-off command
+  asks for: 39.96 s in the top's bench check of the clean-checkout run,
+  while other runs shared the machine.
 
 ## Using the repository
 
@@ -119,7 +123,7 @@ Open, none of which is a sign-off item:
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | one level to that stage, with a timing report in `build/LEVEL/reports` |
 | `make views` | the hand-off views in `build/handoff`: GDS, netlists, parasitics, constraints of every mode, power intent, the top's LEF and Liberty at three corners, and the IR reports of the last sign-off run |
 | `make sram-power-views` | the SRAM Liberty copies without power that the power run needs |
-| `make signoff` | both levels to GDS, then the sign-off command on the partition and the top, the own checks and the hand-off views; it fails if any step fails |
+| `make signoff` | both levels to GDS, then the sign-off command on the partition and the top, the own checks and the hand-off views; it fails if any step fails (3 hours 53 minutes on 8 cores in runs 46 to 49) |
 | `signoff run signoff/bsa_acc.toml`, then `signoff run signoff/bsa.toml` | sign-off of each level alone |
 | `make own-checks` | every check below that the sign-off command does not make, on the routed netlists |
 | `make scan-sim NETLIST_ACC=... NETLIST_TOP=...` | every scan chain traced and shifted on the given netlists |
