@@ -32,7 +32,8 @@ reviewed and is now answered in the specification.
      - Snoop reads have priority; a losing write waits in a one-word write
        buffer per SRAM that later reads of its set are served from.
      - bench run ``latency`` (six-cycle assertion under write traffic);
-       ``FIGURE tag_ops_per_bank_cycle`` of run ``workload``
+       ``FIGURE tag_ops_per_bank_cycle`` of run ``workload``; a backlog of
+       two writes still delays a snoop (F2, open)
    * - R3
      - A snoop between pipeline edges 2 and 4 has no entry yet, so an AW
        WriteBack or AR CleanUnique to its line matches nothing and the home
@@ -153,8 +154,9 @@ reviewed and is now answered in the specification.
 Faults found in simulation
 --------------------------
 
-The fault below was found after the review, by random seeds of the power
-run that the bench does not use, and is fixed in the RTL at commit c7c6c39.
+The faults below were found after the review, by random seeds that the
+bench does not use. F1 is fixed in the RTL at commit c7c6c39. F2 was found
+after sign-off and is open.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +183,16 @@ run that the bench does not use, and is fixed in the RTL at commit c7c6c39.
        model passes with the new rule.
      - ``make -C tb run TEST=power SEED=6``, which timed out in the cluster
        flush before the fix; power seeds 1 to 30 pass
+   * - F2
+     - The two buffered words of one tag SRAM hold other sets while an
+       update of a third set decides, so the bank takes no operation in that
+       cycle (Coherence core, section Tag bank pipeline). A fast-path snoop
+       of that bank is then taken one cycle late and answered seven cycles
+       after its handshake, with no contention as the interface
+       specification defines it (section Snoops from the home agent). This
+       is the case of R2 with a backlog of two writes.
+     - medium
+     - Open. The RTL is frozen and signed off; a fix changes the tag bank
+       pipeline, its model and the layout of the partition.
+     - ``make -C tb run TEST=random SEED=11`` fails on snoop 0x55 (accepted
+       at cycle 6052, SNP_RESP at 6059); miss 10 of the testbench document

@@ -73,7 +73,21 @@ passes for seeds 1 to 24 except 20, and the random run for seeds 4 to 12
 except 9, 11 and 12. Seeds 11 and 12 had not been run before and fail the
 same way with the bench of commit 866e540: seed 11 on the six-cycle bound
 (snoop 0x55 at cycle 6058) and seed 12 on an eviction from a set with a
-free way at cycle 4507, the order of miss 9. Neither was analysed further.
+free way at cycle 4507, the order of miss 9.
+
+A probe of seed 11, a scratch copy of the bench that printed the RTL's
+snoop queue, crossing resolver, transient buffer and tag bank signals in
+every cycle, found a fault of the RTL. Snoop 0x55 (bank 1, set 0x35) was
+accepted at cycle 6052 with ``cpu_rsp`` free, no other snoop in the three
+cycles before and three snoops on the AC path. At 6054 both buffered words
+of bank 1's first SRAM held other sets (0x2c and 0x0a) while an update of
+set 0x51 decided, so ``bank_ready[1]`` was low and the snoop was taken at
+6055, and its SNP_RESP was valid at 6059, seven cycles after the handshake.
+The interface specification (section Snoops from the home agent) counts no
+tag SRAM access of another operation as contention, so this breaks the
+bound; it is design review case F2, open, with a row in
+``signoff/pending``. The same run met a bank that was not ready in 17
+cycles, for 13 snoops, of which only three were classified.
 
 ``make -C tb cases`` catches 18 of its 19 broken copies of the RTL with
 the new bench. The first ERROR line of each of the 16 older patches is that

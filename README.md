@@ -17,23 +17,28 @@ power control and clamps, with the M8 and M9 mesh over it and the
 process-monitor keep-out at the south-west corner. `doc/images` also holds
 the routed partition.
 
-**Status: signed off.** `make signoff`, run in a fresh clone of commit
-d1945a2 with an empty build folder, rebuilt both levels from synthesis to
-GDS, ended SIGNOFF PASS on the partition and then on the top (whose level
-check reads the partition's result), passed every own check and wrote the
-hand-off views, with status 0 (run record "Sign-off from a clean
-checkout", runs 46 to 49). Its layout and every figure equal those of the
-layout of commit 866e540 and its whole sign-off runs (runs 41 to 45),
-which were built one step at a time. Commit 6a53fb6 then changed the
-testbench alone: the sets run now puts a victim with data into entry 3,
-which catches partition mutant 22. The lock, design, bench, coverage and
-mutants checks of both levels passed on that bench (runs 50 and 51, run
-record "A victim in a low entry, and two bench corrections withdrawn").
-The gate-level bench check then passed on it at both levels, on the
-routed netlists of the `make signoff` run. The whole sign-off was not
-repeated on that bench; of the checks not run on it, only the power check
-reads the testbench, and only its workload run, which did not change. What
-stays open is listed below.
+**Status: signed off, with one fault found afterwards open.** `make
+signoff`, run in a fresh clone of commit d1945a2 with an empty build
+folder, rebuilt both levels from synthesis to GDS, ended SIGNOFF PASS on
+the partition and then on the top (whose level check reads the partition's
+result), passed every own check and wrote the hand-off views, with status 0
+(run record "Sign-off from a clean checkout", runs 46 to 49). Its layout
+and every figure equal those of the layout of commit 866e540 and its whole
+sign-off runs (runs 41 to 45), which were built one step at a time. Commit
+6a53fb6 then changed the testbench alone: the sets run now puts a victim
+with data into entry 3, which catches partition mutant 22. The lock,
+design, bench, coverage and mutants checks of both levels passed on that
+bench (runs 50 and 51, run record "A victim in a low entry, and two bench
+corrections withdrawn"). The gate-level bench check then passed on it at
+both levels, on the routed netlists of the `make signoff` run. The whole
+sign-off was not repeated on that bench; of the checks not run on it, only
+the power check reads the testbench, and only its workload run, which did
+not change. After sign-off, a probe of a failing seed run found a fault of
+the RTL: a tag bank whose two buffered words of one SRAM hold other sets
+takes a fast-path snoop one cycle late, so that snoop is answered after
+seven cycles instead of six (design review case F2). It stands in
+`signoff/pending`; the RTL has not been changed for it. What stays open is
+listed below.
 
 ## Targets
 
@@ -50,7 +55,7 @@ equal those of the bench of commit 866e540.
 | timing across the levels, flat | >= 0 | setup +6.6 ps (SS), hold +4.5 ps (SS) and +4.8 ps (FF), worst of the three modes | `make flat-timing PARASITICS=spef` |
 | clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 29.9 ps (SS) and 9.5 ps (FF) apart, worst pair 54.6 ps | `make boundary-skew PARASITICS=spef` |
 | cfg_clk, scan shift | 100 MHz each | met in every mode at both levels | `make signoff` |
-| fast-path snoop latency | at most 6 cycles | 6 | bench run `latency` |
+| fast-path snoop latency | at most 6 cycles | 6 in the bench's twelve runs; 7 in random seed 11 (case F2, open) | bench run `latency`; `make -C tb run TEST=random SEED=11` |
 | forward toward the home agent | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
 | forward toward the cluster | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
 | tag accesses per bank and busy cycle | 1.0 | 1.000 | bench run `workload` |
@@ -83,6 +88,15 @@ every check of the sign-off command passing at each; flat timing, boundary skew,
 reset and layout-target checks on the final netlists (`make own-checks`);
 the power intent's load check on the synthesized and the routed netlists.
 
+Open:
+
+* Design review case F2, in `signoff/pending`: with both buffered words
+  of one tag SRAM holding other sets while an update of a third set
+  decides, the bank takes no operation, and a fast-path snoop of that bank
+  is answered seven cycles after its handshake with no contention (random
+  seed 11, snoop 0x55). A fix changes the tag bank pipeline, its model and
+  the partition's layout, and then needs a new `make signoff`.
+
 Open, none of which is a sign-off item:
 
 * The partition's control-logic bar (14 of 20) and the top's bar over all
@@ -107,7 +121,7 @@ Open, none of which is a sign-off item:
 * Four seeded runs outside the bench's twelve fail: power with
   `+hold_cr_pct=100` seed 20 and random seeds 9, 11 and 12. Seeds 20 and 9
   are bench errors against the interface, whose corrections were tried and
-  let mutants through; 12 fails as 9 does, and 11 was not analysed. They
+  let mutants through; 12 fails as 9 does, and 11 is case F2 above. They
   and the bench's other known weaknesses are listed in the testbench
   document (section Known weaknesses).
 * The twelve bench runs take close to the 40 s that the sign-off command
