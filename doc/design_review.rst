@@ -33,7 +33,7 @@ reviewed and is now answered in the specification.
        buffer per SRAM that later reads of its set are served from.
      - bench run ``latency`` (six-cycle assertion under write traffic);
        ``FIGURE tag_ops_per_bank_cycle`` of run ``workload``; a backlog of
-       two writes still delays a snoop (F2, open)
+       two writes delayed a snoop until the fix of F2
    * - R3
      - A snoop between pipeline edges 2 and 4 has no entry yet, so an AW
        WriteBack or AR CleanUnique to its line matches nothing and the home
@@ -156,7 +156,7 @@ Faults found in simulation
 
 The faults below were found after the review, by random seeds that the
 bench does not use. F1 is fixed in the RTL at commit c7c6c39. F2 was found
-after sign-off and is open.
+after the first sign-off and is fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,12 @@ after sign-off and is open.
        specification defines it (section Snoops from the home agent). This
        is the case of R2 with a backlog of two writes.
      - medium
-     - Open. The RTL is frozen and signed off; a fix changes the tag bank
-       pipeline, its model and the layout of the partition.
-     - ``make -C tb run TEST=random SEED=11`` fails on snoop 0x55 (accepted
-       at cycle 6052, SNP_RESP at 6059); miss 10 of the testbench document
+     - Reads other than snoop reads leave one buffered word free for the
+       decision that follows them, so each SRAM holds at most one unwritten
+       word after such a read, and a snoop read waits only within three
+       cycles of another snoop read of its bank, which the interface counts
+       as contention. The pipeline model passes with the rule.
+     - random seed 11, in which a snoop found its bank not ready 14 times
+       with no snoop read of that bank in the three cycles before, and 0
+       times with the fix (run record "A snoop that waited for the tag
+       write buffer"); miss 10 of the testbench document

@@ -80,13 +80,3 @@ The CPU port pins are on the north edge, which abuts the home agent's
 neighbour; the ACE pins are on the south edge, across a channel from the
 cluster; the register port, power control, reset and scan pins are on the
 west edge.
-
-Known faults
-------------
-
-A fast-path snoop can be answered seven cycles after its handshake instead
-of six, with no contention, when both buffered words of one tag SRAM of
-its bank hold other sets while an update of a third set is decided (design
-review case F2). The answer is correct; only its latency exceeds the bound
-of the interface specification (section Snoops from the home agent) by one
-cycle. The fault is open in this release.

@@ -228,7 +228,11 @@ a70d12e, which holds the partition's assertions until its first reset and
 adds no cell, and commit c7c6c39 (design review case F1, a deadlock that
 seeds of the power run reached), which lets a WriteBack or Evict at the
 head of the AW FIFO go ahead of a queued snoop of its line and leaves the
-synthesized area within 0.1%.
+synthesized area within 0.1%. A fourth change, after the first sign-off,
+mends design review case F2 (a fast-path snoop answered a cycle late
+behind two unwritten tag words): reads other than snoop reads keep one
+word of each tag write buffer free. It makes the partition's synthesized
+area 66 um2 smaller (25,266 against 25,332 um2 with the macros).
 
 =========================  ==========================================  =======================================
 Region                     Extent (um, origin south-west)              Content

@@ -34,13 +34,18 @@ S3     the write loaded at the last edge replaces its way; way choice,   edge 4
 Each SRAM has a write buffer of two words. A decision loads the newer word,
 and a buffered word of another set that has not been written moves to the
 older word (the spill word). Buffered words are written, the spill word
-first, in cycles in which no read takes the port. A read takes the port
-unless both words of one SRAM hold other sets than the operation deciding
-in that cycle, because that decision could then replace an unwritten word.
-A snoop read therefore waits only while two words of other sets are still
-unwritten, and a write that loses the port to it waits in the buffer. A
-bank with an operation waiting performs an access in every cycle
-(``TAG_ACCESSES`` equals ``TAG_WAITING``).
+first, in cycles in which no read takes the port. A snoop read takes the
+port unless both words of one SRAM hold other sets than the operation
+deciding in that cycle, because that decision could then replace an
+unwritten word. Every other read leaves one word free for the decision that
+follows it. It waits while an operation is deciding and either SRAM holds
+a word of another set, and, with no operation deciding, while either SRAM
+holds two words. After a read other than a snoop's, each SRAM therefore
+holds at most one unwritten word at the next edge, and a snoop read waits
+only within three cycles of another snoop read of its bank. A write that
+loses the port waits in the buffer. A bank with an operation waiting
+performs an access in every cycle (``TAG_ACCESSES`` equals
+``TAG_WAITING``), because a read waits only while a word is buffered.
 
 Two operations on one set never read stale words. An operation in S2 takes
 the buffered word of its set (the newer one first) instead of the SRAM

@@ -557,6 +557,7 @@ module bsa_acc
   // tag banks
   logic [BANKS-1:0]                   bank_valid;
   logic [BANKS-1:0]                   bank_ready;
+  logic [BANKS-1:0]                   bank_snoop_ready;
   logic [BANKS-1:0][2:0]              bank_kind;
   logic [BANKS-1:0][SET_BITS-1:0]     bank_set;
   logic [BANKS-1:0][TAG_BITS-1:0]     bank_tag;
@@ -623,6 +624,7 @@ module bsa_acc
       .pin_way              (tag_pin_way),
       .op_valid             (bank_valid[b]),
       .op_ready             (bank_ready[b]),
+      .snoop_ready          (bank_snoop_ready[b]),
       .op_kind              (bank_kind[b]),
       .op_set               (bank_set[b]),
       .op_tag               (bank_tag[b]),
@@ -1046,6 +1048,7 @@ module bsa_acc
     .requests_empty      (requests_empty),
     .bank_valid          (bank_valid),
     .bank_ready          (bank_ready),
+    .bank_snoop_ready    (bank_snoop_ready),
     .bank_kind           (bank_kind),
     .bank_set            (bank_set),
     .bank_tag            (bank_tag),

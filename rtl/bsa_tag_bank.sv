@@ -19,6 +19,7 @@ module bsa_tag_bank
   // operation, read at the next edge
   input  logic                                   op_valid,
   output logic                                   op_ready,
+  output logic                                   snoop_ready,
   input  logic [2:0]                             op_kind,
   input  logic [SET_BITS-1:0]                    op_set,
   input  logic [TAG_BITS-1:0]                    op_tag,
@@ -147,18 +148,39 @@ module bsa_tag_bank
   logic [2:0]                    victim_pointer;
 
   // port: reads go first, and a buffered write of another set moves to the
-  // spill word when the decision of this cycle loads the buffer; a read waits
-  // only when both words hold other sets, which a write must drain first
+  // spill word when the decision of this cycle loads the buffer; a snoop read
+  // waits only when both words of one sram hold other sets, which a write
+  // must drain first
   logic read_allowed;
   logic read;
   logic write;
   logic buffers_full;
+  logic buffers_reserved;
+  logic op_is_snoop;
 
   assign buffers_full = (buffer_valid[0] && buffer_set[0] != s3_set && spill_valid[0] && spill_set[0] != s3_set)
                       || (buffer_valid[1] && buffer_set[1] != s3_set && spill_valid[1] && spill_set[1] != s3_set);
   assign read_allowed = !clearing && !(s3_valid && buffers_full);
-  assign op_ready = read_allowed;
-  assign read = op_valid && read_allowed;
+
+  // other reads leave a word free for the decision that follows them, so a
+  // snoop with no other snoop in the three cycles before it never waits
+  logic [1:0] buffer_other;
+  logic [1:0] spill_other;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      buffer_other[r] = buffer_valid[r] && !(s3_valid && buffer_set[r] == s3_set);
+      spill_other[r] = spill_valid[r] && !(s3_valid && spill_set[r] == s3_set);
+    end
+  end
+
+  assign buffers_reserved = s3_valid ? ((buffer_other | spill_other) != 2'b00)
+                                     : ((buffer_valid & spill_valid) != 2'b00);
+
+  assign snoop_ready = read_allowed;
+  assign op_ready = read_allowed && !buffers_reserved;
+  assign op_is_snoop = (op_kind == TAG_SNOOP_SHARED) || (op_kind == TAG_SNOOP_INVALID);
+  assign read = op_valid && read_allowed && (op_is_snoop || !buffers_reserved);
   assign write = !clearing && !read && ((buffer_valid | spill_valid) != 2'b00);
 
   assign access = clearing || read || write;
@@ -625,6 +647,8 @@ module bsa_tag_bank
   // a line is in one way at most
   a_one_hit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     s3_valid |-> $onehot0(hit_ways));
+  a_op_taken : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    op_valid |-> read);
   a_no_port_during_clear : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     clearing |-> !read);
 

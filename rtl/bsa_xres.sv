@@ -111,6 +111,7 @@ module bsa_xres
   // tag banks
   output logic [BANKS-1:0]                       bank_valid,
   input  logic [BANKS-1:0]                       bank_ready,
+  input  logic [BANKS-1:0]                       bank_snoop_ready,
   output logic [BANKS-1:0][2:0]                  bank_kind,
   output logic [BANKS-1:0][SET_BITS-1:0]         bank_set,
   output logic [BANKS-1:0][TAG_BITS-1:0]         bank_tag,
@@ -420,7 +421,7 @@ module bsa_xres
     end
   end
 
-  assign snoop_take = snoop_want && bank_ready[snoop_addr[1:0]];
+  assign snoop_take = snoop_want && bank_snoop_ready[snoop_addr[1:0]];
   assign cluster_take = cluster_want
                       && (cluster_op == CLUSTER_CROSS || (!snoop_sel[cluster_addr[1:0]] && bank_ready[cluster_addr[1:0]]));
   assign entry_take = entry_want && !cluster_take && entry_sel[entry_op_addr[1:0]]

@@ -557,6 +557,7 @@ var
 
   -- issue
   readAllowed: boolean;
+  otherAllowed: boolean;
   snoopPick: boolean;
   snoopSlot: QueueIndex;
   clusterPick: boolean;
@@ -623,6 +624,10 @@ begin
     readAllowed := true;
   end;
 
+  -- reads other than snoops leave the buffer free for the decision that
+  -- follows them, so a snoop that follows no other snoop never waits
+  otherAllowed := readAllowed & (!bufferValid | !s3.valid | bufferSet = SetOf(s3.line));
+
   snoopPick := false;
   blocked := false;
   for q: QueueIndex do
@@ -670,6 +675,10 @@ begin
 
   if !readAllowed then
     snoopPick := false;
+    clusterPick := false;
+    entryPick := false;
+  end;
+  if !otherAllowed then
     clusterPick := false;
     entryPick := false;
   end;
