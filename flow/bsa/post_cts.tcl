@@ -10,14 +10,9 @@ set stream [open $::env(PARTITION_VIEWS)/bsa_acc_slow.arrival]
 set inside [lindex [read $stream] 0]
 close $stream
 set block [ord::get_db_block]
-foreach iterm [[[[$block findInst u_acc] findITerm clk] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set clock_driver [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-}
-with_output_to_variable text { report_arrival -digits 3 -scene slow [get_pins $clock_driver] }
+with_output_to_variable text { report_arrival -digits 3 -scene slow [get_pins u_acc/clk] }
 if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-  error "no clock arrival at $clock_driver: $text"
+  error "no clock arrival at u_acc/clk: $text"
 }
 set target [expr {($early + $late) / 2.0 + $inside}]
 puts [format "clock balance: partition clock pin at %.1f to %.1f ps" $early $late]
@@ -37,7 +32,8 @@ foreach pin [get_pins u_acc/*] {
   }
 }
 
-set partition_branch {}
+# the tree builder may hang the partition's pin on the port net itself
+set partition_branch {u_acc}
 set net [[[$block findInst u_acc] findITerm clk] getNet]
 while {[llength [$net getBTerms]] == 0} {
   foreach iterm [$net getITerms] {
