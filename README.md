@@ -17,28 +17,20 @@ power control and clamps, with the M8 and M9 mesh over it and the
 process-monitor keep-out at the south-west corner. `doc/images` also holds
 the routed partition.
 
-**Status: signed off, with one fault found afterwards open.** `make
-signoff`, run in a fresh clone of commit d1945a2 with an empty build
-folder, rebuilt both levels from synthesis to GDS, ended SIGNOFF PASS on
-the partition and then on the top (whose level check reads the partition's
-result), passed every own check and wrote the hand-off views, with status 0
-(run record "Sign-off from a clean checkout", runs 46 to 49). Its layout
-and every figure equal those of the layout of commit 866e540 and its whole
-sign-off runs (runs 41 to 45), which were built one step at a time. Commit
-6a53fb6 then changed the testbench alone: the sets run now puts a victim
-with data into entry 3, which catches partition mutant 22. The lock,
-design, bench, coverage and mutants checks of both levels passed on that
-bench (runs 50 and 51, run record "A victim in a low entry, and two bench
-corrections withdrawn"). The gate-level bench check then passed on it at
-both levels, on the routed netlists of the `make signoff` run. The whole
-sign-off was not repeated on that bench; of the checks not run on it, only
-the power check reads the testbench, and only its workload run, which did
-not change. After sign-off, a probe of a failing seed run found a fault of
-the RTL: a tag bank whose two buffered words of one SRAM hold other sets
-takes a fast-path snoop one cycle late, so that snoop is answered after
-seven cycles instead of six (design review case F2). It stands in
-`signoff/pending`; the RTL has not been changed for it. What stays open is
-listed below.
+**Status: the current RTL is not yet signed off.** Commit 87def4a changes
+the RTL of the tag banks for design review case F2, a fault that a probe
+of a failing seed run found after sign-off: a tag bank whose two buffered
+words of one SRAM hold other sets took a fast-path snoop one cycle late,
+so that snoop was answered after seven cycles instead of six. Reads other
+than snoop reads now keep one buffered word free. The twelve bench runs
+and the pipeline model pass on it, and both levels route with setup and
+hold met in the flow's own reports (run record "A snoop that waited for
+the tag write buffer"). `make signoff` on a fresh clone of commit 6a863ba
+has not finished yet. The figures below are those of the previous RTL:
+`make signoff` on a fresh clone of commit d1945a2 ended SIGNOFF PASS on
+both levels and passed every own check (runs 46 to 49), and the bench
+checks of commit 6a53fb6 passed at both levels (runs 50 and 51). What
+stays open is listed below.
 
 ## Targets
 
@@ -55,7 +47,7 @@ equal those of the bench of commit 866e540.
 | timing across the levels, flat | >= 0 | setup +6.6 ps (SS), hold +4.5 ps (SS) and +4.8 ps (FF), worst of the three modes | `make flat-timing PARASITICS=spef` |
 | clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 29.9 ps (SS) and 9.5 ps (FF) apart, worst pair 54.6 ps | `make boundary-skew PARASITICS=spef` |
 | cfg_clk, scan shift | 100 MHz each | met in every mode at both levels | `make signoff` |
-| fast-path snoop latency | at most 6 cycles | 6 in the bench's twelve runs; 7 in random seed 11 (case F2, open) | bench run `latency`; `make -C tb run TEST=random SEED=11` |
+| fast-path snoop latency | at most 6 cycles | 6 in the bench's twelve runs; 7 in random seed 11 on the previous RTL (case F2, fixed at commit 87def4a) | bench run `latency`; `make -C tb run TEST=random SEED=11` |
 | forward toward the home agent | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
 | forward toward the cluster | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
 | tag accesses per bank and busy cycle | 1.0 | 1.000 | bench run `workload` |
@@ -80,22 +72,19 @@ estimates, as the sign-off command notes for timing, power and IR drop.
 ## Closed and open
 
 Closed: the specification, review table and models; the RTL, frozen at
-commit 4c9cedc with three later changes for failing tests (commits 73e2913,
-a70d12e and c7c6c39, the last for the deadlock of review case F1); the
-testbench (all twelve runs pass); constraints for every mode; both levels
-routed to GDS and signed off by `make signoff` from a clean checkout, with
-every check of the sign-off command passing at each; flat timing, boundary skew, scan shift, power-down, BIST,
+commit 4c9cedc with four later changes for failing tests (commits 73e2913,
+a70d12e, c7c6c39 for the deadlock of review case F1, and 87def4a for the
+late snoop of case F2); the testbench (all twelve runs pass); constraints
+for every mode; on the RTL before commit 87def4a, both levels routed to
+GDS and signed off by `make signoff` from a clean checkout, with every
+check of the sign-off command passing at each; flat timing, boundary skew, scan shift, power-down, BIST,
 reset and layout-target checks on the final netlists (`make own-checks`);
 the power intent's load check on the synthesized and the routed netlists.
 
 Open:
 
-* Design review case F2, in `signoff/pending`: with both buffered words
-  of one tag SRAM holding other sets while an update of a third set
-  decides, the bank takes no operation, and a fast-path snoop of that bank
-  is answered seven cycles after its handshake with no contention (random
-  seed 11, snoop 0x55). A fix changes the tag bank pipeline, its model and
-  the partition's layout, and then needs a new `make signoff`.
+* The sign-off of the RTL of commit 87def4a, which `make signoff` on a
+  fresh clone of commit 6a863ba is making.
 
 Open, none of which is a sign-off item:
 
@@ -121,7 +110,9 @@ Open, none of which is a sign-off item:
 * Four seeded runs outside the bench's twelve fail: power with
   `+hold_cr_pct=100` seed 20 and random seeds 9, 11 and 12. Seeds 20 and 9
   are bench errors against the interface, whose corrections were tried and
-  let mutants through; 12 fails as 9 does, and 11 is case F2 above. They
+  let mutants through; 12 fails as 9 does. Seed 11 failed on case F2
+  and, with its fix, fails as seed 20 does, on a snoop that waits for an
+  AW of its line. They
   and the bench's other known weaknesses are listed in the testbench
   document (section Known weaknesses).
 * The twelve bench runs take close to the 40 s that the sign-off command
