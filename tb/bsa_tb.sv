@@ -232,6 +232,7 @@ module bsa_tb;
     u_cluster.ac_ready_pct = 100;
     u_cluster.cr_delay_min = 0;
     u_cluster.cr_delay_max = 0;
+    u_cluster.ack_delay_min = 0;
     u_cluster.ack_delay_max = 0;
     u_cluster.w_delay_max = 0;
     u_cluster.random_on = 0;
@@ -445,6 +446,54 @@ module bsa_tb;
     end_checks();
   endtask
 
+  // fills and evicts of one bank beside a fast-path snoop
+  // the reads of eight sets and the evicts of the bank's last eight keep
+  // the bank busy in most cycles, which often leaves both buffered words
+  // of one sram holding other sets than the deciding one. RACK is held
+  // back so that no COMP_ACK shares cpu_rsp with a snoop, and each bank
+  // meets its snoop in all four phases of that access pattern. Empty sets
+  // put the fills into way 0 (sram 0), sets that hold four to six lines
+  // mostly into ways 4 to 7 (sram 1).
+  task automatic buffer_rounds(int rounds, bit empty_sets, line_t quiet_lines[$]);
+    line_t fills[4][$];
+    longint checked = u_monitor.fast_checked;
+    longint exempt = u_monitor.fast_exempt;
+    u_cluster.ack_delay_min = 40;
+    for (int round = 0; round < rounds; round++) begin
+      int bank = round % 4;
+      int tag = empty_sets ? 70 + round : 70 + rounds + round;
+      line_t lines[$];
+
+      for (int n = 0; n < 256 && lines.size() < 8; n++) begin
+        line_t line = line_of(bank, (round * 5 + n * 37) % 256, tag);
+        int held = sb.occupancy(set_key(line));
+        bit evicted = 0;
+        foreach (fills[bank][i])
+          if (set_key(fills[bank][i]) == set_key(line))
+            evicted = 1;
+        if (!evicted && (empty_sets ? held == 0 : held inside {[4:6]}))
+          lines.push_back(line);
+      end
+      if (lines.size() < 8)
+        fail($sformatf("only %0d sets of bank %0d fit round %0d of the fills and evicts", lines.size(), bank, round));
+
+      foreach (lines[n]) begin
+        u_cluster.read(lines[n], AR_READ_SHARED, n);
+        if (n < fills[bank].size())
+          u_cluster.evict(fills[bank][n], n);
+      end
+      fills[bank] = lines;
+      cpu_takes(quiet_lines[bank + 4 * below(16)], 0, 8 + bank + 5 * (round / 4 % 4));
+      wait_quiet(4000, "the fills and evicts of a round");
+    end
+    u_cluster.ack_delay_min = 0;
+
+    // every snoop of the rounds judged, none exempt
+    if (u_monitor.fast_checked - checked != rounds || u_monitor.fast_exempt != exempt)
+      fail($sformatf("%0d of the %0d snoops beside fills and evicts were answered within the bound, %0d exempt for contention",
+                     u_monitor.fast_checked - checked, rounds, u_monitor.fast_exempt - exempt));
+  endtask
+
   // run: latency
 
   task automatic test_latency();
@@ -462,6 +511,7 @@ module bsa_tb;
       quiet_lines.push_back(line_of(i % 4, (i * 13 + 5) % 256, 60));
     end
     wait_quiet(20000, "the shared fills");
+    buffer_rounds(16, 1, quiet_lines);
     u_home.grant_e_pct = 100;
     u_cluster.auto_store = 1;
     u_cluster.auto_store_pct = 75;
@@ -485,6 +535,9 @@ module bsa_tb;
     u_cluster.auto_store = 0;
     u_cluster.auto_store_pct = 100;
     wait_quiet(20000, "the latency traffic to drain");
+
+    buffer_rounds(16, 0, quiet_lines);
+
     note($sformatf("fast-path snoops: %0d within the bound, %0d exempt for contention, %0d late, worst %0d cycles",
                    u_monitor.fast_checked, u_monitor.fast_exempt, u_monitor.fast_failed, u_monitor.fast_worst));
     $display("FIGURE fast_snoop_worst_cycles %0d", u_monitor.fast_worst);

@@ -118,6 +118,7 @@ module tb_cluster
   int ac_ready_pct = 100;
   int cr_delay_min = 0;
   int cr_delay_max = 0;
+  int ack_delay_min = 0;
   int ack_delay_max = 0;
   int w_delay_max = 0;
   int rate_pct = 0;
@@ -562,7 +563,7 @@ module tb_cluster
     end
     o = rd_out[k];
     rd_out.delete(k);
-    rack_due.push_back(cycle + below(ack_delay_max + 1));
+    rack_due.push_back(cycle + ack_delay_min + below(ack_delay_max + 1));
     if (!o.unsupported)
       cool[o.line] = cycle + cool_cycles;
     busy[o.line] = 0;
