@@ -1110,6 +1110,7 @@ module bsa_tb;
       order_deadlock(a, b, round);
     end
     reads_beside_snoops();
+    snoops_behind_parked();
     write_backs_behind_held_rsp();
     deepest_read();
     deepest_entries();
@@ -1159,6 +1160,42 @@ module bsa_tb;
       for (int i = 0; i < 16; i++)
         u_cluster.drop(line_of(i % 4, 190 + round, 971 + i / 4));
     end
+  endtask
+
+  // four AC snoops hold every snoop entry and two more park. When the first
+  // entry frees, the first of the two takes it and leaves its queue slot,
+  // and the second parks again. A snoop that arrives in the freed slot waits
+  // behind the parked one, which must still go first when entries free.
+  task automatic snoops_behind_parked();
+    line_t held[$];
+    line_t first = line_of(0, 120, 975);
+    line_t second = line_of(1, 120, 975);
+    line_t late = line_of(2, 121, 976);
+    u_home.grant_e_pct = 100;
+    for (int i = 0; i < 4; i++) begin
+      held.push_back(line_of(i, 122, 977));
+      u_cluster.read(held[i], AR_READ_UNIQUE, i);
+    end
+    u_cluster.read(first, AR_READ_UNIQUE, 4);
+    u_cluster.read(second, AR_READ_UNIQUE, 5);
+    wait_quiet(4000, "the lines to be snooped");
+
+    u_cluster.cr_delay_min = 60;
+    u_cluster.cr_delay_max = 60;
+    cpu_takes(held[0], 1);
+    cycles(30);
+    u_cluster.cr_delay_min = 300;
+    u_cluster.cr_delay_max = 300;
+    for (int i = 1; i < 4; i++)
+      cpu_takes(held[i], 1);
+    cycles(8);
+    cpu_takes(first, 1);
+    cpu_takes(second, 1);
+    cycles(100);
+    cpu_takes(late, 0);
+    wait_quiet(4000, "the snoops behind a parked snoop");
+    u_cluster.cr_delay_min = 0;
+    u_cluster.cr_delay_max = 0;
   endtask
 
   // WriteBacks whose WACK comes while their WB_DATA waits for cpu_rsp. An
