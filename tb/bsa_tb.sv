@@ -1164,13 +1164,15 @@ module bsa_tb;
 
   // four AC snoops hold every snoop entry and two more park. When the first
   // entry frees, the first of the two takes it and leaves its queue slot,
-  // and the second parks again. A snoop that arrives in the freed slot waits
-  // behind the parked one, which must still go first when entries free.
+  // and the second parks again. A snoop that arrives in the freed slot is
+  // held back behind the parked one, which must still go first when
+  // entries free.
   task automatic snoops_behind_parked();
     line_t held[$];
     line_t first = line_of(0, 120, 975);
     line_t second = line_of(1, 120, 975);
     line_t late = line_of(2, 121, 976);
+    home_txn late_read;
     u_home.grant_e_pct = 100;
     for (int i = 0; i < 4; i++) begin
       held.push_back(line_of(i, 122, 977));
@@ -1192,7 +1194,14 @@ module bsa_tb;
     cpu_takes(first, 1);
     cpu_takes(second, 1);
     cycles(100);
-    cpu_takes(late, 0);
+    late_read = u_home.c_request(C_RD_SHARED, late, 0, 1);
+
+    // the late snoop came long after the second one parked, so it stays
+    // held back until that one has its snoop entry
+    cycles(60);
+    if (!late_read.started || late_read.done)
+      fail($sformatf("the snoop of line %h, accepted behind a snoop that waits for a snoop entry, was %s",
+                     late, late_read.started ? "answered first" : "never sent"));
     wait_quiet(4000, "the snoops behind a parked snoop");
     u_cluster.cr_delay_min = 0;
     u_cluster.cr_delay_max = 0;
