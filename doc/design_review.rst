@@ -197,7 +197,10 @@ after the first sign-off and is fixed in the RTL.
        word after such a read, and a snoop read waits only within three
        cycles of another snoop read of its bank, which the interface counts
        as contention. The pipeline model passes with the rule.
-     - random seed 11, in which a snoop found its bank not ready 14 times
+     - bench run ``latency`` (rounds of fills and Evicts of one bank
+       beside a fast-path snoop), which fails on
+       ``tests/cases/bench_fast_late_full_buffers.patch`` (the old rule);
+       random seed 11, in which a snoop found its bank not ready 14 times
        with no snoop read of that bank in the three cycles before, and 0
        times with the fix (run record "A snoop that waited for the tag
-       write buffer"); miss 10 of the testbench document
+       write buffer")

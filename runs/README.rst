@@ -60,6 +60,16 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 49   top, sign-off (l)                 d1945a2  sign-off           +40.3     0           +11.7      n/a       0      1,305
 50   partition, bench checks (m)       6a53fb6  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
 51   top, bench checks (m)             6a53fb6  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
+52   partition, F2 change, routed      87def4a  GDS                +45.7     0           +8.8       2,978     0      15,450 (n)
+53   top, F2 change                    87def4a  clock tree         n/a       n/a         n/a        n/a       n/a    n/a
+54   top, routed                       6a863ba  GDS                +76.5     0           +11.9      0         0      1,340 (n)
+55   partition, clean checkout (l)     6a863ba  GDS                +45.7     0           +8.8       2,978     0      15,450 (n)
+56   top, clean checkout (l)           6a863ba  GDS                +76.5     0           +11.9      0         0      1,340 (n)
+57   partition, sign-off (o)           6a863ba  sign-off           n/a       n/a         n/a        n/a       0      n/a
+58   partition, bench checks (m)       fbe2b2b  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
+59   partition, bench checks (m)       4464b3b  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
+60   top, sign-off (p)                 4a22c02  sign-off           +86.9     0           +11.5      n/a       0      1,321
+61   top, bench checks (m)             4464b3b  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -86,7 +96,16 @@ drop (VDDA 0.61%). (k) Every check but the level check, which needs the
 partition's whole run, and the record. (l) ``make signoff`` in a fresh
 clone with an empty build folder. (m) Lock, design, bench, coverage and
 mutants checks, on the tree of commit 6a53fb6 before it was committed, and
-the gate-level bench check on the routed netlists of runs 46 and 47.
+the gate-level bench check on the routed netlists of runs 46 and 47; for
+rows 58, 59 and 61, the lock, design, bench, coverage (partition) and
+mutants checks of that commit. (n) Instance area of the final report less
+macros and fill, not the sign-off command's cell area. Row 53 stopped in
+the top's clock balancing script. (o) The whole run, stopped in its
+constraint audit once its mutants check had failed (13 of 20 in control
+logic); every check before it passed. (p) A whole run on a copy of the
+build of runs 55 and 56, rebuilt to the same figures in a second clone:
+it failed its mutants check (25 of 30) and its level check, since no run
+of the partition had judged that GDS.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
@@ -95,5 +114,6 @@ buffers and clock balance; second whole sign-off (runs 22 to 29), Exact
 partition view; third sign-off of the top (runs 30 and 31), Partition
 mutants, the F1 deadlock and the partition's sign-off (runs 32 to 36),
 Partition grid and sign-off of the F1 change (runs 37 to 45), Sign-off
-from a clean checkout (runs 46 to 49) and A victim in a low entry, and two
-bench corrections withdrawn (runs 50 and 51).
+from a clean checkout (runs 46 to 49), A victim in a low entry, and two
+bench corrections withdrawn (runs 50 and 51) and A snoop that waited for
+the tag write buffer (runs 52 to 61).

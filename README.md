@@ -17,54 +17,70 @@ power control and clamps, with the M8 and M9 mesh over it and the
 process-monitor keep-out at the south-west corner. `doc/images` also holds
 the routed partition.
 
-**Status: the current RTL is not yet signed off.** Commit 87def4a changes
-the RTL of the tag banks for design review case F2, a fault that a probe
-of a failing seed run found after sign-off: a tag bank whose two buffered
-words of one SRAM hold other sets took a fast-path snoop one cycle late,
-so that snoop was answered after seven cycles instead of six. Reads other
-than snoop reads now keep one buffered word free. The twelve bench runs
-and the pipeline model pass on it, and both levels route with setup and
-hold met in the flow's own reports (run record "A snoop that waited for
-the tag write buffer"). `make signoff` on a fresh clone of commit 6a863ba
-has not finished yet. The figures below are those of the previous RTL:
-`make signoff` on a fresh clone of commit d1945a2 ended SIGNOFF PASS on
-both levels and passed every own check (runs 46 to 49), and the bench
-checks of commit 6a53fb6 passed at both levels (runs 50 and 51). What
-stays open is listed below.
+**Status: not signed off.** Commit 87def4a changes the RTL of the tag
+banks for design review case F2, found after the previous sign-off: a tag
+bank whose two buffered words of one SRAM held other sets took a fast-path
+snoop one cycle late, seven cycles after its handshake instead of six.
+Reads other than snoop reads now keep one buffered word free. The change
+moved the timing of every bench run and the sign-off command's mutant
+draws, and the bench gained three tests for it (commits fbe2b2b, 4a22c02
+and 4464b3b). On that RTL and bench:
+
+* Both levels route with setup and hold met (runs 55 and 56, `make
+  signoff` in a fresh clone of commit 6a863ba).
+* The partition's whole sign-off run, `signoff run signoff/bsa_acc.toml`,
+  is running in that clone, brought to commit a98ff9a, whose changes
+  touch only the testbench and documents. Every check of it but the
+  constraint checks has passed, the mutants check with 27 of 30 and 15 of
+  20 in control logic.
+* The top's whole run on the same layout passed every check but two
+  (run 60): its mutants check caught 25 of 30 over all modules against a
+  bar of 26, and its level check had no partition run of that GDS. The
+  bar over all modules stands open in `signoff/pending`: mutant 10 (an AR
+  held back one or two cycles) was caught only by the timing of the runs
+  before commit 87def4a, and no document bounds that delay.
+
+The previous RTL was signed off: `make signoff` on a fresh clone of commit
+d1945a2 ended SIGNOFF PASS on both levels and passed every own check (runs
+46 to 49, run record "Sign-off from a clean checkout"). The run record "A
+snoop that waited for the tag write buffer" describes this change and its
+runs. What stays open is listed below.
 
 ## Targets
 
-Layout, sign-off and own-check figures come from the `make signoff` run on
-commit d1945a2 (runs 46 to 49 of the run table in `runs/`; `runs/signoff.csv`
-holds the recorded figures), whose layout is that of commit 866e540, and
-bench figures from the twelve runs of the bench of commit 6a53fb6, which
-equal those of the bench of commit 866e540.
+Layout and sign-off figures come from the runs named in the Source column
+(the run table in `runs/`); figures marked as previous are those of the
+layout of commit 866e540 and its `make signoff` run on commit d1945a2
+(runs 46 to 49), not yet made again on the current layout. The layout
+targets and the scan, power-down, BIST and reset simulations were run on
+the build of run 60, whose netlists equal those of runs 55 and 56. Bench
+figures come from the twelve runs of the bench of commit 4464b3b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | partition +20.2 ps, top +40.3 ps | `make signoff` |
-| hold at SS, TT and FF | >= 0 | partition +9.4 ps, top +11.7 ps (both at FF) | `make signoff` |
-| timing across the levels, flat | >= 0 | setup +6.6 ps (SS), hold +4.5 ps (SS) and +4.8 ps (FF), worst of the three modes | `make flat-timing PARASITICS=spef` |
-| clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 29.9 ps (SS) and 9.5 ps (FF) apart, worst pair 54.6 ps | `make boundary-skew PARASITICS=spef` |
+| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | top +86.9 ps (run 60); partition met, figure pending (run 62); flow reports partition +45.7 ps, top +76.5 ps | `make signoff` |
+| hold at SS, TT and FF | >= 0 | top +11.5 ps at FF (run 60); partition met, figure pending (run 62) | `make signoff` |
+| timing across the levels, flat | >= 0 | previous: setup +6.6 ps (SS), hold +4.5 ps (SS) and +4.8 ps (FF) | `make flat-timing PARASITICS=spef` |
+| clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | previous: means 29.9 ps (SS) and 9.5 ps (FF) apart, worst pair 54.6 ps | `make boundary-skew PARASITICS=spef` |
 | cfg_clk, scan shift | 100 MHz each | met in every mode at both levels | `make signoff` |
-| fast-path snoop latency | at most 6 cycles | 6 in the bench's twelve runs; 7 in random seed 11 on the previous RTL (case F2, fixed at commit 87def4a) | bench run `latency`; `make -C tb run TEST=random SEED=11` |
+| fast-path snoop latency | at most 6 cycles | 6 in the bench's twelve runs, the 32 snoops beside fills and Evicts of the latency run included; 7 in random seed 11 on the RTL before commit 87def4a (case F2) | bench run `latency` |
 | forward toward the home agent | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
 | forward toward the cluster | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
 | tag accesses per bank and busy cycle | 1.0 | 1.000 | bench run `workload` |
-| instances | about 50,000 (12,000 VDD, 38,000 VDDA) | 118,156 cells and 10 SRAMs: 9,130 VDD, 109,026 VDDA | `make targets TARGETS_STAGE=6_final` |
-| outline | 1.3 to 1 at 54% | 251.316 x 193.32 um (1.300), 54.4% at synthesis, 63.9% routed | `make targets TARGETS_STAGE=6_final` |
-| keep-out 25 x 25 um, south-west | no cells, no wire below M8 | 0 cells, 0 wires, 0 vias at either level | `make targets TARGETS_STAGE=6_final` |
-| signal layers | M1 to M7; M8, M9 power | 1,306,484 signal wires and 1,287,178 vias on M1 to M7 | `make targets TARGETS_STAGE=6_final` |
-| SLVT share | at most 25% | 0% | `make targets TARGETS_STAGE=6_final` |
-| DRC and LVS | clean | DRC, LVS and routing pass at both levels | `make signoff` |
-| static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.42%, VSS 0.46%; top VDD 0.46%, VDDA 0.89%, VSS 0.58% | `make signoff` |
-| power at the workload, TT | | partition 37.4 mW (16.8 mW of it the SRAMs'); top 39.8 mW with the partition | `make signoff` |
-| scan chains | every chain shifts | 8 of 8 chains, 2,854 flops the longest | `make scan-sim` on the routed netlists |
-| four-state power-down and power-up | clamps at value, snoops answered | 14 of 14 checks | `make power-sim NETLIST=...` on the routed netlists |
-| memory BIST on all ten SRAMs | pass | 9 of 9 checks, start refused while busy | `make bist-sim NETLIST=...` |
-| no control output unknown after reset | none | 5 of 5 checks, no output of the top unknown | `make xcheck-sim NETLIST=...` |
-| line and branch coverage | 90% each | partition 100% and 99.89%, top 100% and 99.81% | `make signoff` |
-| mutants | 85% caught, 70% in control logic | partition 26 of 30 and 14 of 20; top 26 of 30 and 20 of 20; with the current bench partition 27 of 30 and 14 of 20, top unchanged | `make signoff`; runs 50 and 51 |
+| instances | about 50,000 (12,000 VDD, 38,000 VDDA) | 119,476 cells and 10 SRAMs: 9,252 VDD, 110,224 VDDA | `make targets TARGETS_STAGE=6_final` (run 60's build) |
+| outline | 1.3 to 1 at 54% | 251.316 x 193.32 um (1.300), 54.3% at synthesis, 64.1% routed | `make targets TARGETS_STAGE=6_final` (run 60's build) |
+| keep-out 25 x 25 um, south-west | no cells, no wire below M8 | 0 cells, 0 wires, 0 vias at either level | `make targets TARGETS_STAGE=6_final` (run 60's build) |
+| signal layers | M1 to M7; M8, M9 power | 1,373,483 signal wires and 1,337,371 vias on M1 to M7 | `make targets TARGETS_STAGE=6_final` (run 60's build) |
+| SLVT share | at most 25% | 0% | `make targets TARGETS_STAGE=6_final` (run 60's build) |
+| DRC and LVS | clean | DRC, LVS and routing pass at both levels (runs 60, 62) | `make signoff` |
+| static IR drop at the peak workload | 0.5% partition, 1.9% top | met at both levels (runs 60, 62); previous: partition VDDA 0.42%, VSS 0.46%; top VDD 0.46%, VDDA 0.89%, VSS 0.58% | `make signoff` |
+| power at the workload, TT | | previous: partition 37.4 mW (16.8 mW of it the SRAMs'); top 39.8 mW with the partition | `make signoff` |
+| scan chains | every chain shifts | 8 of 8 chains, 2,854 flops the longest | `make scan-sim` on the routed netlists of run 60's build |
+| four-state power-down and power-up | clamps at value, snoops answered | 14 of 14 checks | `make power-sim NETLIST=...` on the routed netlists of run 60's build |
+| memory BIST on all ten SRAMs | pass | 9 of 9 checks, start refused while busy | `make bist-sim NETLIST=...` on the same netlists |
+| no control output unknown after reset | none | 5 of 5 checks, no output of the top unknown | `make xcheck-sim NETLIST=...` on the same netlists |
+| line and branch coverage | 90% each | partition passed (run 62); top 100% and 99.81% (run 60) | `make signoff` |
+| mutants | 85% caught, 70% in control logic | partition 27 of 30 and 15 of 20 (runs 59, 62); top 25 of 30 (bar 26, open) and 18 of 20 (runs 60, 61) | `make signoff` |
 
 SRAM figures rest on the macros' abstract and typical-only views and are
 estimates, as the sign-off command notes for timing, power and IR drop.
@@ -75,35 +91,39 @@ Closed: the specification, review table and models; the RTL, frozen at
 commit 4c9cedc with four later changes for failing tests (commits 73e2913,
 a70d12e, c7c6c39 for the deadlock of review case F1, and 87def4a for the
 late snoop of case F2); the testbench (all twelve runs pass); constraints
-for every mode; on the RTL before commit 87def4a, both levels routed to
-GDS and signed off by `make signoff` from a clean checkout, with every
-check of the sign-off command passing at each; flat timing, boundary skew, scan shift, power-down, BIST,
-reset and layout-target checks on the final netlists (`make own-checks`);
-the power intent's load check on the synthesized and the routed netlists.
+for every mode; both levels of the current RTL routed to GDS; the layout
+targets and the scan shift, power-down, BIST and reset simulations on its
+routed netlists; the power intent's load check. The RTL before commit
+87def4a was signed off by `make signoff` from a clean checkout.
 
-Open:
+Open, sign-off items:
 
-* The sign-off of the RTL of commit 87def4a, which `make signoff` on a
-  fresh clone of commit 6a863ba is making.
+* The partition's whole sign-off run on the current RTL and bench (run
+  62), whose constraint checks are still running, and then the top's
+  whole run with its level check. Flat timing and the boundary clock
+  skew are not yet measured on the current layout.
+* The top's mutants bar over all modules, in `signoff/pending`: 25 of 30
+  against 26. Its survivors are 4 and 28 (out of reach of a legal input),
+  21 (equal to the RTL in every cycle; its proof did not settle), and 8
+  and 10, which change only timing that no document bounds; 10 was
+  caught before commit 87def4a by the timing of the runs alone
+  (Iksan-BSA testbench, section Mutants).
 
 Open, none of which is a sign-off item:
 
-* The partition's control-logic bar (14 of 20) and the top's bar over all
-  modules (26 of 30) are met with no margin. The survivors, and why no
-  test reaches each, are listed in the testbench document (Iksan-BSA testbench, section Mutants);
-  several are reachable by no legal input, and the timing-only ones change
-  cycle counts that no document bounds.
-* `make -C tb cases` catches 18 of its 19 broken copies of the RTL; the
-  one left, a fast-path answer that is late only while every snoop entry
-  is busy, passes the order and power runs (Iksan-BSA testbench, section
-  Running).
-* Global routing of the partition ends with 4,123 overflowed tracks, which
-  detailed routing clears with no violation; a move of the line data pins
-  made it worse and was dropped (run record "Partition grid and sign-off of
-  the F1 change").
-* Timing margins are small: partition setup +20.2 ps at sign-off and flat
-  setup +6.6 ps; the partition's VSS drop is 0.46% against its 0.5% share;
-  the boundary clock means are 29.9 ps apart at SS against 30 ps.
+* The partition's control-logic bar is met by one (15 of 20, bar 14), and
+  one RTL change was enough to move the draw below it before the new
+  tests (Iksan-BSA testbench, section Mutants).
+* With the bench of commit fbe2b2b, `make -C tb cases` caught 17 of its
+  20 broken copies of the RTL. A fast-path answer that is late only while
+  every snoop entry is busy passes the order and power runs, and the new
+  port timing moved two cases off the runs that they name, though other
+  runs still catch both (Iksan-BSA testbench, section Running). The two
+  snoop queue cases added later are caught; the other twenty were not
+  judged again with the bench of commit 4464b3b.
+* Global routing of the partition ends with 2,978 overflowed tracks, which
+  detailed routing clears with no violation.
+* The partition's hold margin is small (+8.8 ps in the flow's report).
 * The design is 2.4 times the planned 50,000 instances; the plan's figures
   are estimates, and the transient buffer is too small a part of the size
   for its range to matter.
@@ -112,12 +132,8 @@ Open, none of which is a sign-off item:
   are bench errors against the interface, whose corrections were tried and
   let mutants through; 12 fails as 9 does. Seed 11 failed on case F2
   and, with its fix, fails as seed 20 does, on a snoop that waits for an
-  AW of its line. They
-  and the bench's other known weaknesses are listed in the testbench
-  document (section Known weaknesses).
-* The twelve bench runs take close to the 40 s that the sign-off command
-  asks for: 39.96 s in the top's bench check of the clean-checkout run,
-  while other runs shared the machine.
+  AW of its line. They and the bench's other known weaknesses are listed
+  in the testbench document (section Known weaknesses).
 
 ## Using the repository
 
