@@ -10,7 +10,7 @@ hardened partition `bsa_acc` on the switched supply VDDA with ten SRAMs.
 
 ![Routed top level bsa](doc/images/bsa_routed.png)
 
-The picture is the routed top (commit 866e540), made by `make
+The picture is the routed top of the current RTL (runs 55 and 56, commit 6a863ba), made by `make
 pictures`: the partition `u_acc` fills the die between the south strip of
 ACE buffers and clamps and the north band of the CPU port, register port,
 power control and clamps, with the M8 and M9 mesh over it and the
