@@ -154,9 +154,10 @@ Open, none of which is a sign-off item:
 | `make -C tb runs` | every testbench run |
 | `make model` | the two Murphi models (not in CI; needs the `rumur` package) |
 
-In a fresh clone at commit e6dec3a, `.ci/run` (which installs its packages
-and calls `make check`) printed 16 passed, 0 failed, in 16 minutes with
-mutants included.
+In a fresh clone at commit a98ff9a, `.ci/run` (which installs its packages
+and calls `make check`) printed 16 passed, 0 failed, in 18 minutes with
+mutants included; the top's mutants check reads OPEN there, under its
+pending row.
 
 Sign-off is the installed `signoff` command, which the project needs. The
 synthesis, layout, simulation and equivalence tools, their versions and the
