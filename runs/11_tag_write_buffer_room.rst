@@ -200,6 +200,4 @@ Not run
 Flat timing and the boundary clock skew need the parasitics of both
 levels' sign-off runs and were not run on the new layout before this
 record; ``make signoff`` runs them after the top's run. The power runs
-of the tag bank probe were started without their fault arguments, and
-``bench_fast_late_entries_full.patch`` was not judged with the order run
-of commit 4464b3b.
+of the tag bank probe were started without their fault arguments.

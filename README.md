@@ -119,8 +119,9 @@ Open, none of which is a sign-off item:
   every snoop entry is busy passes the order and power runs, and the new
   port timing moved two cases off the runs that they name, though other
   runs still catch both (Iksan-BSA testbench, section Running). The two
-  snoop queue cases added later are caught; the other twenty were not
-  judged again with the bench of commit 4464b3b.
+  snoop queue cases added later are caught. Of the other twenty, only the
+  first was judged again with the bench of commit 4464b3b, with the same
+  result.
 * Global routing of the partition ends with 2,978 overflowed tracks, which
   detailed routing clears with no violation.
 * The partition's hold margin is small (+8.8 ps in the flow's report).
