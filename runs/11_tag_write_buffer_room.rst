@@ -194,10 +194,24 @@ the scan shift (8 chains, 2,854 flops the longest), power-down (14 of 14),
 BIST (9 of 9) and reset (5 of 5) simulations passed on the netlists of
 that build.
 
+Flat timing and the boundary clock skew, with the flow's parasitics of
+both levels, passed on the same build::
+
+    func         flat          63.8        0.0           19.6       0.0         74.3             52.1
+    mean arrival of u_acc less that of the top: 11.9 ps
+    PASS boundary skew 34.8 ps is within the limit of 62.5 ps
+
+==============================  ====================  ====================
+Own check                       Runs 46 to 49         This layout
+==============================  ====================  ====================
+flat setup, SS (ps)             +6.6                  +63.8
+flat hold, SS / FF (ps)         +4.5 / +4.8           +19.6 / +4.7
+boundary means, SS / FF (ps)    29.9 / 9.5            11.9 / 14.7
+boundary worst pair (ps)        54.6                  34.8
+==============================  ====================  ====================
+
 Not run
 -------
 
-Flat timing and the boundary clock skew need the parasitics of both
-levels' sign-off runs and were not run on the new layout before this
-record; ``make signoff`` runs them after the top's run. The power runs
-of the tag bank probe were started without their fault arguments.
+The power runs of the tag bank probe were started without their fault
+arguments.

@@ -52,16 +52,17 @@ Layout and sign-off figures come from the runs named in the Source column
 (the run table in `runs/`); figures marked as previous are those of the
 layout of commit 866e540 and its `make signoff` run on commit d1945a2
 (runs 46 to 49), not yet made again on the current layout. The layout
-targets and the scan, power-down, BIST and reset simulations were run on
-the build of run 60, whose netlists equal those of runs 55 and 56. Bench
+targets, flat timing, the boundary clock skew and the scan, power-down,
+BIST and reset simulations were run on the build of run 60, whose
+netlists equal those of runs 55 and 56. Bench
 figures come from the twelve runs of the bench of commit 4464b3b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | top +86.9 ps (run 60); partition met, figure pending (run 62); flow reports partition +45.7 ps, top +76.5 ps | `make signoff` |
 | hold at SS, TT and FF | >= 0 | top +11.5 ps at FF (run 60); partition met, figure pending (run 62) | `make signoff` |
-| timing across the levels, flat | >= 0 | previous: setup +6.6 ps (SS), hold +4.5 ps (SS) and +4.8 ps (FF) | `make flat-timing PARASITICS=spef` |
-| clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | previous: means 29.9 ps (SS) and 9.5 ps (FF) apart, worst pair 54.6 ps | `make boundary-skew PARASITICS=spef` |
+| timing across the levels, flat | >= 0 | setup +63.8 ps (SS), hold +19.6 ps (SS) and +4.7 ps (FF), worst of the three modes | `make flat-timing PARASITICS=spef` on run 60's build |
+| clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 11.9 ps (SS) and 14.7 ps (FF) apart, worst pair 34.8 ps | `make boundary-skew PARASITICS=spef` on run 60's build |
 | cfg_clk, scan shift | 100 MHz each | met in every mode at both levels | `make signoff` |
 | fast-path snoop latency | at most 6 cycles | 6 in the bench's twelve runs, the 32 snoops beside fills and Evicts of the latency run included; 7 in random seed 11 on the RTL before commit 87def4a (case F2) | bench run `latency` |
 | forward toward the home agent | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
@@ -92,16 +93,16 @@ commit 4c9cedc with four later changes for failing tests (commits 73e2913,
 a70d12e, c7c6c39 for the deadlock of review case F1, and 87def4a for the
 late snoop of case F2); the testbench (all twelve runs pass); constraints
 for every mode; both levels of the current RTL routed to GDS; the layout
-targets and the scan shift, power-down, BIST and reset simulations on its
-routed netlists; the power intent's load check. The RTL before commit
+targets, flat timing, boundary clock skew and the scan shift, power-down,
+BIST and reset simulations on its routed netlists; the power intent's load
+check. The RTL before commit
 87def4a was signed off by `make signoff` from a clean checkout.
 
 Open, sign-off items:
 
 * The partition's whole sign-off run on the current RTL and bench (run
   62), whose constraint checks are still running, and then the top's
-  whole run with its level check. Flat timing and the boundary clock
-  skew are not yet measured on the current layout.
+  whole run with its level check.
 * The top's mutants bar over all modules, in `signoff/pending`: 25 of 30
   against 26. Its survivors are 4 and 28 (out of reach of a legal input),
   21 (equal to the RTL in every cycle; its proof did not settle), and 8
@@ -124,7 +125,8 @@ Open, none of which is a sign-off item:
   result.
 * Global routing of the partition ends with 2,978 overflowed tracks, which
   detailed routing clears with no violation.
-* The partition's hold margin is small (+8.8 ps in the flow's report).
+* Hold margins are small: +8.8 ps in the partition's flow report and
+  +4.7 ps in flat timing at FF.
 * The design is 2.4 times the planned 50,000 instances; the plan's figures
   are estimates, and the transient buffer is too small a part of the size
   for its range to matter.
