@@ -170,6 +170,32 @@ with 27 of 30 over all modules and 15 of 20 in control logic, 90 and 104
 caught. A second whole run on commit 4a22c02, started before that result,
 was stopped after 43 minutes for the same reason as run 57.
 
+The partition's sign-off
+------------------------
+
+``make signoff`` was started again in the clone of runs 55 and 56,
+brought to commit a98ff9a, whose changes since commit 6a863ba touch only
+the testbench, its cases and documents, so every layout stage was up to
+date. The partition's run ended SIGNOFF PASS after 151 minutes, most of
+them in the constraint audit (run 62)::
+
+    PASS  mutants      3 of 3 items passed, 3439 s
+    PASS  sdc          20 of 20 items passed, 9051 s
+    figures: ... cell_area_um2=15267 ... power_mw=37.523 period_ns=1.25 setup_slack_ns=0.042435 hold_slack_ns=0.008343 ...
+    SIGNOFF PASS bsa_acc: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==================================  =====================  =====================
+Figure                              Run 48                 Run 62
+==================================  =====================  =====================
+setup at SS (ps)                    +20.2                  +42.4
+hold at FF (ps)                     +9.4                   +8.3
+drop VDDA / VSS                     0.42% / 0.46%          0.33% / 0.27%
+power, TT                           37.4 mW                37.5 mW
+mutants, all / control              26 of 30 / 14 of 20    27 of 30 / 15 of 20
+lines / branches                    100% / 99.89%          100% / 99.89%
+cell area (um2)                     15,195                 15,267
+==================================  =====================  =====================
+
 The top
 -------
 

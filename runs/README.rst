@@ -70,6 +70,7 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 59   partition, bench checks (m)       4464b3b  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
 60   top, sign-off (p)                 4a22c02  sign-off           +86.9     0           +11.5      n/a       0      1,321
 61   top, bench checks (m)             4464b3b  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
+62   partition, sign-off (q)           a98ff9a  sign-off           +42.4     0           +8.3       n/a       0      15,267
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -105,7 +106,10 @@ constraint audit once its mutants check had failed (13 of 20 in control
 logic); every check before it passed. (p) A whole run on a copy of the
 build of runs 55 and 56, rebuilt to the same figures in a second clone:
 it failed its mutants check (25 of 30) and its level check, since no run
-of the partition had judged that GDS.
+of the partition had judged that GDS. (q) ``make signoff`` in the clone
+of runs 55 and 56, brought to commit a98ff9a (the bench of commit 4464b3b;
+later commits changed only documents), whose layout stages were up to
+date; SIGNOFF PASS.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
@@ -116,4 +120,4 @@ mutants, the F1 deadlock and the partition's sign-off (runs 32 to 36),
 Partition grid and sign-off of the F1 change (runs 37 to 45), Sign-off
 from a clean checkout (runs 46 to 49), A victim in a low entry, and two
 bench corrections withdrawn (runs 50 and 51) and A snoop that waited for
-the tag write buffer (runs 52 to 61).
+the tag write buffer (runs 52 to 62).

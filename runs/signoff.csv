@@ -21,15 +21,15 @@ bsa_acc,bench_ace_fwd_gbps,17.07
 bsa_acc,bench_cpu_fwd_gbps,17.07
 bsa_acc,bench_fast_snoop_worst_cycles,6
 bsa_acc,bench_tag_ops_per_bank_cycle,1
-bsa_acc,cell_area_um2,15194.8
+bsa_acc,cell_area_um2,15266.9
 bsa_acc,core_area_um2,42273.9
 bsa_acc,die_area_um2,42273.9
 bsa_acc,excepted_endpoints,0
 bsa_acc,exceptions,1
-bsa_acc,hold_slack_ns,0.009357
+bsa_acc,hold_slack_ns,0.008343
 bsa_acc,period_ns,1.25
-bsa_acc,power_mw,37.4402
-bsa_acc,setup_slack_ns,0.020162
-bsa_acc,synth_cells,78977
+bsa_acc,power_mw,37.5231
+bsa_acc,setup_slack_ns,0.042435
+bsa_acc,synth_cells,77865
 bsa_acc,timed_endpoints,90534
-bsa_acc,wire_length_um,1.14647e+06
+bsa_acc,wire_length_um,1.19066e+06

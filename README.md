@@ -28,11 +28,10 @@ and 4464b3b). On that RTL and bench:
 
 * Both levels route with setup and hold met (runs 55 and 56, `make
   signoff` in a fresh clone of commit 6a863ba).
-* The partition's whole sign-off run, `signoff run signoff/bsa_acc.toml`,
-  is running in that clone, brought to commit a98ff9a, whose changes
-  touch only the testbench and documents. Every check of it but the
-  constraint checks has passed, the mutants check with 27 of 30 and 15 of
-  20 in control logic.
+* The partition is signed off: its whole sign-off run ended SIGNOFF PASS
+  (run 62, in that clone brought to commit a98ff9a, whose changes touch
+  only the testbench and documents), with the mutants check at 27 of 30
+  and 15 of 20 in control logic.
 * The top's whole run on the same layout passed every check but two
   (run 60): its mutants check caught 25 of 30 over all modules against a
   bar of 26, and its level check had no partition run of that GDS. The
@@ -59,8 +58,8 @@ figures come from the twelve runs of the bench of commit 4464b3b.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | top +86.9 ps (run 60); partition met, figure pending (run 62); flow reports partition +45.7 ps, top +76.5 ps | `make signoff` |
-| hold at SS, TT and FF | >= 0 | top +11.5 ps at FF (run 60); partition met, figure pending (run 62) | `make signoff` |
+| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | partition +42.4 ps (run 62), top +86.9 ps (run 60) | `make signoff` |
+| hold at SS, TT and FF | >= 0 | partition +8.3 ps (run 62), top +11.5 ps (run 60), both at FF | `make signoff` |
 | timing across the levels, flat | >= 0 | setup +63.8 ps (SS), hold +19.6 ps (SS) and +4.7 ps (FF), worst of the three modes | `make flat-timing PARASITICS=spef` on run 60's build |
 | clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 11.9 ps (SS) and 14.7 ps (FF) apart, worst pair 34.8 ps | `make boundary-skew PARASITICS=spef` on run 60's build |
 | cfg_clk, scan shift | 100 MHz each | met in every mode at both levels | `make signoff` |
@@ -74,14 +73,14 @@ figures come from the twelve runs of the bench of commit 4464b3b.
 | signal layers | M1 to M7; M8, M9 power | 1,373,483 signal wires and 1,337,371 vias on M1 to M7 | `make targets TARGETS_STAGE=6_final` (run 60's build) |
 | SLVT share | at most 25% | 0% | `make targets TARGETS_STAGE=6_final` (run 60's build) |
 | DRC and LVS | clean | DRC, LVS and routing pass at both levels (runs 60, 62) | `make signoff` |
-| static IR drop at the peak workload | 0.5% partition, 1.9% top | met at both levels (runs 60, 62); previous: partition VDDA 0.42%, VSS 0.46%; top VDD 0.46%, VDDA 0.89%, VSS 0.58% | `make signoff` |
-| power at the workload, TT | | previous: partition 37.4 mW (16.8 mW of it the SRAMs'); top 39.8 mW with the partition | `make signoff` |
+| static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.33%, VSS 0.27% (run 62); top met (run 60), per-rail figures pending | `make signoff` |
+| power at the workload, TT | | partition 37.5 mW, 16.7 mW of it the SRAMs' (run 62); top with the partition pending | `make signoff` |
 | scan chains | every chain shifts | 8 of 8 chains, 2,854 flops the longest | `make scan-sim` on the routed netlists of run 60's build |
 | four-state power-down and power-up | clamps at value, snoops answered | 14 of 14 checks | `make power-sim NETLIST=...` on the routed netlists of run 60's build |
 | memory BIST on all ten SRAMs | pass | 9 of 9 checks, start refused while busy | `make bist-sim NETLIST=...` on the same netlists |
 | no control output unknown after reset | none | 5 of 5 checks, no output of the top unknown | `make xcheck-sim NETLIST=...` on the same netlists |
-| line and branch coverage | 90% each | partition passed (run 62); top 100% and 99.81% (run 60) | `make signoff` |
-| mutants | 85% caught, 70% in control logic | partition 27 of 30 and 15 of 20 (runs 59, 62); top 25 of 30 (bar 26, open) and 18 of 20 (runs 60, 61) | `make signoff` |
+| line and branch coverage | 90% each | partition 100% and 99.89% (run 62), top 100% and 99.81% (run 60) | `make signoff` |
+| mutants | 85% caught, 70% in control logic | partition 27 of 30 and 15 of 20 (run 62); top 25 of 30 (bar 26, open) and 18 of 20 (runs 60, 61) | `make signoff` |
 
 SRAM figures rest on the macros' abstract and typical-only views and are
 estimates, as the sign-off command notes for timing, power and IR drop.
@@ -100,9 +99,8 @@ check. The RTL before commit
 
 Open, sign-off items:
 
-* The partition's whole sign-off run on the current RTL and bench (run
-  62), whose constraint checks are still running, and then the top's
-  whole run with its level check.
+* The top's whole run with its level check, which reads the partition's
+  run 62; `make signoff` in the same clone is making it.
 * The top's mutants bar over all modules, in `signoff/pending`: 25 of 30
   against 26. Its survivors are 4 and 28 (out of reach of a legal input),
   21 (equal to the RTL in every cycle; its proof did not settle), and 8
