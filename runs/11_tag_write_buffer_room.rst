@@ -236,6 +236,22 @@ boundary means, SS / FF (ps)    29.9 / 9.5            11.9 / 14.7
 boundary worst pair (ps)        54.6                  34.8
 ==============================  ====================  ====================
 
+The top's sign-off
+------------------
+
+The same ``make signoff`` then ran the top's whole sign-off, whose level
+check read run 62, and ended SIGNOFF OPEN after 58 minutes (run 63)::
+
+    OPEN  mutants      2 of 3 items passed, 3094 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... cell_area_um2=1320.7 ... power_mw=39.96 period_ns=1.25 setup_slack_ns=0.086925 hold_slack_ns=0.011465
+    SIGNOFF OPEN bsa (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its drops were VDD 0.52%, VDDA 0.90% and VSS 0.58%, and its power with the
+partition 40.0 mW. The own checks then passed on the routed netlists with
+the figures given above, and the hand-off views were written. The target
+ended with status 0 after 3 hours 30 minutes.
+
 Not run
 -------
 

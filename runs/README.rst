@@ -71,6 +71,7 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 60   top, sign-off (p)                 4a22c02  sign-off           +86.9     0           +11.5      n/a       0      1,321
 61   top, bench checks (m)             4464b3b  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
 62   partition, sign-off (q)           a98ff9a  sign-off           +42.4     0           +8.3       n/a       0      15,267
+63   top, sign-off (q)                 a98ff9a  sign-off           +86.9     0           +11.5      n/a       0      1,321
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -109,7 +110,8 @@ it failed its mutants check (25 of 30) and its level check, since no run
 of the partition had judged that GDS. (q) ``make signoff`` in the clone
 of runs 55 and 56, brought to commit a98ff9a (the bench of commit 4464b3b;
 later commits changed only documents), whose layout stages were up to
-date; SIGNOFF PASS.
+date; SIGNOFF PASS at the partition, and SIGNOFF OPEN at the top with
+its mutants bar alone open.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
@@ -120,4 +122,4 @@ mutants, the F1 deadlock and the partition's sign-off (runs 32 to 36),
 Partition grid and sign-off of the F1 change (runs 37 to 45), Sign-off
 from a clean checkout (runs 46 to 49), A victim in a low entry, and two
 bench corrections withdrawn (runs 50 and 51) and A snoop that waited for
-the tag write buffer (runs 52 to 62).
+the tag write buffer (runs 52 to 63).
