@@ -115,11 +115,11 @@ Open, none of which is a sign-off item:
   port timing moved two cases off the runs that they name, though other
   runs still catch both (Iksan-BSA testbench, section Running). The two
   snoop queue cases added later are caught. Of the other twenty, only the
-  first was judged again with the bench of commit 4464b3b, with the same
-  result.
+  case of the late answer while every snoop entry is busy was judged again
+  with the bench of commit 4464b3b, with the same result.
 * Global routing of the partition ends with 2,978 overflowed tracks, which
   detailed routing clears with no violation.
-* Hold margins are small: +8.8 ps in the partition's flow report and
+* Hold margins are small: +8.3 ps in the partition's sign-off and
   +4.7 ps in flat timing at FF.
 * The design is 2.4 times the planned 50,000 instances; the plan's figures
   are estimates, and the transient buffer is too small a part of the size
