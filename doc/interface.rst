@@ -411,8 +411,8 @@ response)                              WriteBack's W beats are taken and, if the
                                        sent, kept by that entry and sent as its
                                        data when the CR response carries none;
                                        otherwise they are dropped. The shadow
-                                       state stays as the AC snoop leaves it (S
-                                       after ReadShared, I after CleanInvalid)
+                                       state ends I after CleanInvalid, and S
+                                       or I after ReadShared
 AR, or an AW without an AC snoop       the AR or AW waits, in order on its own
 outstanding, on a line with any other  channel, until that entry is free, and is
 transient entry                        then looked up again. The request of a read

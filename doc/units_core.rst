@@ -346,6 +346,8 @@ snoop queue             4       boundary FIFO of ``home_snp``, credits returned 
 outstanding AC snoops   8       CR responses are matched to entries in AC order
 ======================  ======  =================================================================
 
-Counts are for ``TB_ENTRIES`` = 32. Every resource wait depends only on the
-cluster or on the CPU port's credits, never on a completion from the home
-agent.
+Counts are for ``TB_ENTRIES`` = 32. Every wait of a snoop for a resource
+depends only on the cluster or on the CPU port's credits, never on a
+completion from the home agent. A request of the cluster that needs a
+general entry waits for one, and reads keep theirs until their completions
+arrive.
