@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below is
 a failing case that they worked through, with its severity, the fix that
 the specification now carries, and the test or run that covers it. Cases
-S1 to S4 come from a second review of the plan; each held for the plan as
+S1 to S5 come from a second review of the plan; each held for the plan as
 reviewed and is now answered in the specification.
 
 .. list-table::
@@ -64,7 +64,8 @@ reviewed and is now answered in the specification.
      - high
      - Power-down handshake: ``pwr_acc_stop``, local answers once the shadow
        tag is empty and no entry is in use, ``pwr_acc_idle`` only when no
-       snoop is inside; ``pwr_acc_rst_n`` is ignored unless idle.
+       snoop is inside (and, by S5, no partition beat waits in the CPU
+       port); ``pwr_acc_rst_n`` is ignored unless idle.
      - bench run ``power``; four-state power-down and power-up simulation
        on the routed netlists (``make power-sim NETLIST=...``): every
        clamp holds its value and all 466 snoops, the 4 in flight at
@@ -150,6 +151,20 @@ reviewed and is now answered in the specification.
        buffers and the ACE output clamps, and the power intent gives those
        ports a VDD driver supply.
      - floorplan check script; bench run ``power`` (clamp values)
+   * - S5
+     - The home agent holds ``cpu_rsp_ready`` low while snoop answers of
+       the partition wait in the CPU port, and ``pwr_acc_rst_n`` is
+       accepted. The partition's response sender restarts with all its
+       credits while the CPU port still owes it credits for the held
+       beats, so later answers overrun the CPU port's queue and are lost.
+       A power cycle with ``cpu_rsp`` stalled meets the same fault, and the
+       request channel's credits the same hazard.
+     - high
+     - ``pwr_acc_idle`` rises only when no request or response beat of the
+       partition is on its way to the CPU port or waits there, so every
+       credit is back before ``pwr_acc_rst_n`` can act.
+     - bench runs ``resets`` and ``power`` (answers held across a
+       partition reset and across a power cycle)
 
 Faults found in simulation
 --------------------------

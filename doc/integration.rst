@@ -54,7 +54,9 @@ to the partition's insertion delay, which its timing views state.
 ``cfg_clk`` is asynchronous to ``clk``. All resets are synchronous and
 must be held for at least two cycles of their clock; ``rst_n`` may only be
 asserted while the home agent and the cluster have no transaction with the
-agent.
+agent. At power-on ``rst_n`` is held for at least four cycles with
+``cfg_req`` low, because the register port's request synchroniser is not
+reset by ``rst_n`` (an access held across ``rst_n`` is kept).
 
 Power
 -----

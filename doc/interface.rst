@@ -516,16 +516,19 @@ Power-down, driven by the SoC power controller:
 3. When the shadow tag holds no valid line and no transient entry is in
    use, the CPU port stops passing snoops to the accelerator side and
    answers every new snoop itself with SNP_RESP, no data, shared=0.
-4. When no snoop is left inside, ``pwr_acc_idle`` rises.
+4. When no snoop is left inside, and no request or response of the
+   accelerator side waits in the CPU port for ``cpu_req_ready`` or
+   ``cpu_rsp_ready``, ``pwr_acc_idle`` rises.
 5. The SoC raises ``pwr_iso_en``, asserts ``pwr_acc_rst_n`` and switches
    VDDA off.
 
 Lowering ``pwr_acc_stop`` before ``pwr_acc_idle`` rises abandons the
 power-down, and the agent returns to normal operation.
 
-``pwr_acc_idle`` is 1 exactly while the CPU port answers snoops itself and
-no snoop is inside the accelerator side: after step 4, and after a reset
-until the accelerator side is ready. It is 0 in normal operation, also
+``pwr_acc_idle`` is 1 exactly while the CPU port answers snoops itself, no
+snoop is inside the accelerator side and none of its requests or responses
+waits in the CPU port: after step 4, and after a reset until the
+accelerator side is ready. It is 0 in normal operation, also
 with an empty shadow tag.
 
 Power-up is the reverse: VDDA on with ``pwr_acc_rst_n`` asserted,
@@ -534,7 +537,8 @@ lowered. The accelerator side then clears all 256 sets of every bank
 (256 cycles) and reports ready. Only then does the CPU port pass snoops to
 it again. ``pwr_acc_idle`` falls 258 cycles after the release of the
 accelerator side's reset (Resets), or 2 cycles after ``pwr_acc_stop``
-falls if that is later. While the accelerator side is stopped, isolated,
+falls if that is later, and one cycle later when an ignored BIST start
+meets it (Memory BIST). While the accelerator side is stopped, isolated,
 in reset or clearing, the ACE port accepts no AR or AW. From step 3 of
 power-down, and while the accelerator side is in reset or clearing, every
 snoop is answered by the CPU port as a miss until the accelerator side is
@@ -577,7 +581,9 @@ rst_n           resets all ``clk`` logic, including the accelerator side.
                 Every ready and valid output on ``cpu_`` and ``ace_`` is 0
                 while it is low. Registers return to their reset values.
                 An access on the register port that is pending when it is
-                released is performed after the release. It may only be
+                released is performed after the release. An access already
+                acknowledged keeps ``cfg_ack`` and its ``cfg_rdata`` until
+                ``cfg_req`` falls, and is not performed again. It may only be
                 asserted while the home agent and the cluster have no
                 transaction with the agent.
 cfg_rst_n       resets the ``cfg_clk`` logic (the acknowledge synchroniser).
@@ -660,7 +666,10 @@ STATUS.BIST_BUSY is 0 and the accelerator side is out of reset starts a
 March C- test of all ten SRAMs. STATUS.BIST_BUSY is 1 during the test; at
 the end BIST_DONE is 1, BIST_PASS is 1 if no SRAM failed, and BIST_FAIL
 shows the failing SRAMs. The tag SRAMs are then cleared (256 cycles) before
-READY returns. A start at any other time is ignored.
+READY returns. A start at any other time is ignored, and so is a start
+that reaches the accelerator side in the first cycle in which its ACE port
+may accept an AR or AW (at the end of the tag clear, or after
+``pwr_acc_stop`` falls); BIST_BUSY then stays 0.
 
 Partition ports
 ---------------

@@ -215,6 +215,7 @@ module bsa
   logic                     acc_hold;
   logic                     local_mode;
   logic                     inside_empty;
+  logic                     boundary_empty;
   logic                     local_snoop;
   logic                     dat_dropped;
   logic                     bist_request;
@@ -475,6 +476,7 @@ module bsa
     .acc_hold          (acc_hold),
     .local_mode        (local_mode),
     .inside_empty      (inside_empty),
+    .boundary_empty    (boundary_empty),
     .local_snoop       (local_snoop),
     .dat_dropped       (dat_dropped)
   );
@@ -491,6 +493,7 @@ module bsa
     .sts_idle       (sts_idle),
     .sts_bist_busy  (sts_bist_busy),
     .inside_empty   (inside_empty),
+    .boundary_empty (boundary_empty),
     .bist_request   (bist_request),
     .ctl_stop       (ctl_stop),
     .ctl_bist_start (ctl_bist_start),

@@ -157,11 +157,25 @@ module bsa_acc
   logic                  bist_clear;
   logic [SRAM_COUNT-1:0] bist_fail;
   logic                  tag_clear;
+  logic                  accepting;
+  logic                  bist_start;
+  logic                  run;
+
+  // a start that meets the first cycle in which the ace port may take an AR or AW is dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepting <= 1'b0;
+    end else begin
+      accepting <= run && !stop;
+    end
+  end
+
+  assign bist_start = ctl_bist_start && !accepting;
 
   bsa_mbist u_mbist (
     .clk          (clk),
     .rst_n        (rst_n),
-    .start        (ctl_bist_start),
+    .start        (bist_start),
     .busy         (bist_busy),
     .done         (sts_bist_done),
     .pass         (sts_bist_pass),
@@ -435,7 +449,6 @@ module bsa_acc
   logic [DATA_BITS-1:0]   cd_data_data;
   logic                   cd_data_last;
   logic                   ace_idle;
-  logic                   run;
 
   bsa_ace_port u_ace (
     .clk             (clk),
@@ -660,7 +673,8 @@ module bsa_acc
     );
   end
 
-  assign run = (bank_clear_done == '1) && !bist_busy;
+  // not ready from a bist start until its tag clear ends
+  assign run = (bank_clear_done == '1) && !bist_busy && !bist_busy_q && !bist_start;
   assign sts_ready = run;
 
   // transient buffer

@@ -68,10 +68,11 @@ module bsa_cfg_port
   logic [31:0] tag_access_count;
   logic [31:0] tag_waiting_count;
 
-  // request into clk
+  // request into clk. the synchroniser is left out of rst_n, so that an access held by the
+  // master across rst_n is seen throughout and is neither lost nor performed twice
   bsa_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (cfg_req),
     .q     (request)
   );
@@ -82,7 +83,7 @@ module bsa_cfg_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      ack <= 1'b0;
+      ack <= ack & request;
     end else begin
       pending <= capture;
       if (pending) begin
@@ -266,13 +267,14 @@ module bsa_cfg_port
     endcase
   end
 
-  // cfg_rdata stays still from the access until the next request, so it needs no synchroniser
+  // cfg_rdata stays still from the access until the next request, so it needs no synchroniser.
+  // an acknowledged read keeps its data through rst_n until the master drops cfg_req
   bsa_data_reg #(
     .WIDTH (32)
   ) u_read_data (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (read | ~rst_n),
+    .enable  (read | (~rst_n & ~ack)),
     .d       (rst_n ? read_value : '0),
     .q       (cfg_rdata)
   );

@@ -64,6 +64,7 @@ module bsa_cpu_port
   input  logic                     acc_hold,
   input  logic                     local_mode,
   output logic                     inside_empty,
+  output logic                     boundary_empty,
   output logic                     local_snoop,
   output logic                     dat_dropped
 );
@@ -160,7 +161,7 @@ module bsa_cpu_port
 
   // completions
   assign cpu_dat_ready = alive;
-  assign dat_dropped = cpu_dat_valid & alive & (acc_hold | ~completion_credit_ready);
+  assign dat_dropped = cpu_dat_valid & cpu_dat_last & alive & (acc_hold | ~completion_credit_ready);
 
   bsa_credit_tx #(
     .WIDTH (COMPLETION_BITS)
@@ -300,6 +301,10 @@ module bsa_cpu_port
       home_rsp_credit <= rsp_pop & rsp_from_acc;
     end
   end
+
+  // no partition request or response beat on its way or held here, so every credit is home
+  assign boundary_empty = ~home_req_valid & ~cpu_req_valid & ~home_rsp_valid & ~queue_any & ~acc_open
+                          & ~(rsp_valid & rsp_from_acc);
 
   a_forward_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !forward_take || !acc_hold);
   a_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

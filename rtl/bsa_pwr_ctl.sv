@@ -11,6 +11,7 @@ module bsa_pwr_ctl (
   input  logic sts_idle,
   input  logic sts_bist_busy,
   input  logic inside_empty,
+  input  logic boundary_empty,
   input  logic bist_request,
 
   output logic ctl_stop,
@@ -72,7 +73,7 @@ module bsa_pwr_ctl (
 
   // run or local snoop responder
   assign to_local = acc_reset | pwr_iso_en | ~sts_ready | (ctl_stop & sts_idle);
-  assign to_run = sts_ready & ~ctl_stop & ~pwr_iso_en & ~acc_reset;
+  assign to_run = sts_ready & ~ctl_stop & ~pwr_iso_en & ~acc_reset & ~ctl_bist_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,7 +85,7 @@ module bsa_pwr_ctl (
     end
   end
 
-  assign pwr_acc_idle = local_mode & inside_empty;
+  assign pwr_acc_idle = local_mode & inside_empty & boundary_empty;
 
   // bist start
   always_ff @(posedge clk) begin
