@@ -94,6 +94,9 @@ set_false_path -hold -from $held_inputs -to [get_clocks clk]
 # so the soc samples it on cfg_clk after the synchronised cfg_ack
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_ports cfg_rdata*]
 set_false_path -hold -from [get_clocks clk] -to [get_ports cfg_rdata*]
+# cfg_ack gates cfg_rdata to 0 between accesses; its gate is held to one clk period, far inside
+# the 5.5 ns that the register port's output budget leaves in a cfg_clk period
+set_max_delay 1250 -from [get_clocks cfg_clk] -to [get_ports cfg_rdata*]
 # the acknowledge enters cfg_clk through a two-flop synchroniser
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -145,7 +145,7 @@ cfg_ack           out  1      access acknowledge, a level on ``cfg_clk``
 cfg_we            in   1      1 for a write
 cfg_addr          in   6      register number (byte offset divided by 4)
 cfg_wdata         in   32     write data
-cfg_rdata         out  32     read data, valid while ``cfg_ack`` is high
+cfg_rdata         out  32     read data, valid while ``cfg_ack`` is high, 0 while it is low
 ================  ===  =====  =====================================================
 
 Encodings

@@ -267,16 +267,21 @@ module bsa_cfg_port
     endcase
   end
 
-  // cfg_rdata stays still from the access until the next request, so it needs no synchroniser.
-  // an acknowledged read keeps its data through rst_n until the master drops cfg_req
+  // the read data stays still from the access until the next request, so it needs no
+  // synchroniser. it is left out of rst_n, so an acknowledged read keeps its data through a
+  // reset, and cfg_ack gates it to 0 between accesses
+  logic [31:0] read_data;
+
   bsa_data_reg #(
     .WIDTH (32)
   ) u_read_data (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (read | (~rst_n & ~ack)),
-    .d       (rst_n ? read_value : '0),
-    .q       (cfg_rdata)
+    .enable  (read),
+    .d       (read_value),
+    .q       (read_data)
   );
+
+  assign cfg_rdata = read_data & {32{cfg_ack}};
 
 endmodule
