@@ -251,8 +251,11 @@ operation once read.
 =========================================  =====================================================
 Rule                                       Action
 =========================================  =====================================================
-snoop order                                the oldest waiting snoop is issued; a snoop that
-                                           waits holds back every snoop behind it
+snoop order                                the oldest snoop that is ready is issued. Only a
+                                           snoop that waits for a snoop entry, or one ready to
+                                           issue, holds back the snoops behind it; one that
+                                           waits for an AR or AW of its line or is parked on an
+                                           entry does not
 snoop of a line of which the port held an  the snoop waits until that AR or AW has left the
 AR or AW before the snoop was accepted     port, the head or the entry behind it, unless the
                                            head is stuck behind an entry of its line or for
@@ -274,11 +277,14 @@ register
 WriteBack or Evict held for a cycle, with  the snoop waits until the AW has been issued, so the
 room, on a line with a snoop that waits    AW is looked up, or crosses, first. The snoop has
 or is parked in the queue, and with no     changed nothing yet, and the cluster may hold an
-entry other than one with an AC snoop      older CR until this B
-outstanding
+entry other than one with an AC snoop      older CR until this B. A snoop that has parked on an
+outstanding                                entry and waits to be issued again is passed only
+                                           while a snoop that waits for a snoop entry holds it
+                                           back
 AR of a set with a SNP_INVALID of another  waits until that snoop has decided, also while it
-line in the queue                          waits for a snoop entry, so that the read sees the
-                                           way that the snoop frees
+line in the queue, accepted before the AR  waits for a snoop entry, so that the read sees the
+                                           way that the snoop frees. A SNP_INVALID accepted
+                                           after the AR does not hold it
 AW on a line whose only entry has an AC    taken at once, B without request; W beats kept for
 snoop outstanding, or waits in keep for    that entry if the line was in U, else dropped
 the W beats of a WriteBack that has not
@@ -291,6 +297,11 @@ entry was made
 AR and AW of one line issued one cycle     the second waits one cycle
 apart
 =========================================  =====================================================
+
+Each queue place counts the ARs that the port held when its snoop arrived,
+the stuck ones included, and the count falls as they leave the port. A
+SNP_INVALID holds back the AR head of its set only once its count is zero,
+since the head is then younger than the snoop.
 
 Two of these waits count the AW FIFO as it stood in the previous cycle.
 In the cycle after an AW is issued, the AW that moves up to the head is not

@@ -90,6 +90,8 @@ module bsa_snoop_queue
   logic [DEPTH-1:0]                      shared;
   logic [DEPTH-1:0]                      wait_snoop_entry;
   logic [DEPTH-1:0][ENTRY_BITS-1:0]      wait_entry;
+  logic [DEPTH-1:0]                      looked_up;
+  logic [DEPTH-1:0][1:0]                 reads_ahead;
   logic [DEPTH-1:0]                      pinned;
   logic [DEPTH-1:0][2:0]                 way;
 
@@ -113,12 +115,15 @@ module bsa_snoop_queue
     end
   end
 
-  // a parked snoop holds back every snoop behind it. The oldest waiting
-  // snoop is picked from the next state and registered, which keeps the
-  // queue logic off the issue paths into the banks.
+  // only a snoop that waits for a snoop entry, or one ready to issue, holds
+  // back the snoops behind it. The oldest waiting snoop is picked from the
+  // next state and registered, which keeps the queue logic off the issue
+  // paths into the banks.
   status_t [DEPTH-1:0]         status_next;
   logic [DEPTH-1:0][DEPTH-1:0] older_next;
   logic [DEPTH-1:0]            held_next;
+  logic [DEPTH-1:0]            entry_wait_next;
+  logic [DEPTH-1:0]            behind_entry_wait;
   logic [DEPTH-1:0]            eligible_next;
   logic [1:0]                  arrival_index;
   logic                        arrival_first;
@@ -130,6 +135,7 @@ module bsa_snoop_queue
   logic [DEPTH-1:0][1:0]       behind_aw_next;
   logic [DEPTH-1:0]            leave;
   logic [DEPTH-1:0]            overtaken;
+  logic [1:0]                  arrival_reads;
 
   // a snoop waits behind the older AR or AW entries of its line in the
   // port, counted as the heads that must leave first; a stuck head lets it
@@ -138,10 +144,24 @@ module bsa_snoop_queue
     // a WriteBack or Evict head that no entry holds also goes ahead of a
     // waiting or parked snoop of its line, because the cluster may hold the
     // CR of an older AC snoop until that write's B. Such a snoop has changed
-    // nothing yet; the one at the issue register keeps its turn.
+    // nothing yet. The one at the issue register keeps its turn, and so does
+    // one back from parking on an entry unless a snoop that waits for a
+    // snoop entry holds it back. While parked it stays open to the write,
+    // which then crosses the AC snoop of the entry, since any other entry of
+    // the line holds the write back.
+    for (int i = 0; i < DEPTH; i++) begin
+      behind_entry_wait[i] = 1'b0;
+      for (int j = 0; j < DEPTH; j++) begin
+        if (older[i][j] && status[j] == SLOT_PARK && wait_snoop_entry[j]) begin
+          behind_entry_wait[i] = 1'b1;
+        end
+      end
+    end
     for (int i = 0; i < DEPTH; i++) begin
       overtaken[i] = aw_overtakes && !aw_pop && aw_addr == addr[i] && behind_aw[i] == '0
-                   && (status[i] == SLOT_PARK || (status[i] == SLOT_WAIT && !(issue_valid && issue_index == 2'(i))));
+                   && (status[i] == SLOT_PARK
+                       || (status[i] == SLOT_WAIT && !(issue_valid && issue_index == 2'(i))
+                           && (!looked_up[i] || behind_entry_wait[i])));
     end
     arrival_behind_ar = '0;
     if (ar_stuck) begin
@@ -189,9 +209,35 @@ module bsa_snoop_queue
     end
   end
 
-  // a snoop that stays is eligible when no older one waits or is parked;
-  // an arriving snoop is younger than all of them, so it is eligible when
-  // none stays waiting or parked, and in_valid only selects at the end
+  // reads that the port held when a snoop arrived, stuck or not. Only a
+  // SNP_INVALID with none of them left holds back the AR head of its set,
+  // so that a read never waits for a later snoop.
+  always_comb begin
+    arrival_reads = '0;
+    if (ar_second_held) begin
+      arrival_reads = 2'd2;
+    end else if (ar_before || ar_stuck) begin
+      arrival_reads = 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_ahead <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (arrive[i]) begin
+          reads_ahead[i] <= arrival_reads - 2'((arrival_reads != '0) && ar_pop);
+        end else begin
+          reads_ahead[i] <= reads_ahead[i] - 2'((reads_ahead[i] != '0) && ar_pop);
+        end
+      end
+    end
+  end
+
+  // a snoop that stays is eligible when no older one holds it back; an
+  // arriving snoop is younger than all of them, so it is eligible when none
+  // holds, and in_valid only selects at the end
   always_comb begin
     arrival_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
@@ -200,7 +246,10 @@ module bsa_snoop_queue
       end
     end
     for (int i = 0; i < DEPTH; i++) begin
-      held_next[i] = status[i] != SLOT_FREE && (status_next[i] == SLOT_WAIT || status_next[i] == SLOT_PARK);
+      entry_wait_next[i] = (decide_valid && decide_index == 2'(i)) ? !decide_wait_entry : wait_snoop_entry[i];
+      held_next[i] = status[i] != SLOT_FREE
+                   && ((status_next[i] == SLOT_PARK && entry_wait_next[i])
+                       || (status_next[i] == SLOT_WAIT && behind_ar_next[i] == '0 && behind_aw_next[i] == '0));
     end
     for (int i = 0; i < DEPTH; i++) begin
       eligible_next[i] = status[i] != SLOT_FREE && status_next[i] == SLOT_WAIT
@@ -338,6 +387,17 @@ module bsa_snoop_queue
       end
     end
 
+    // parked on an entry at its last lookup
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        looked_up[i] <= 1'b0;
+      end else if (arrive[i]) begin
+        looked_up[i] <= 1'b0;
+      end else if (decided) begin
+        looked_up[i] <= decide_wait_entry;
+      end
+    end
+
     // a snoop that answers shared or waits for a snoop entry keeps its
     // line held, so its way is pinned until the slot is freed
     always_ff @(posedge clk) begin
@@ -391,7 +451,7 @@ module bsa_snoop_queue
     assign pending_aw_valid[i] = (status[i] == SLOT_WAIT || status[i] == SLOT_PIPE || status[i] == SLOT_PARK)
                                && behind_aw[i] == '0;
     assign pending_addr[i] = addr[i];
-    assign pending_invalid[i] = op[i] == SNP_INVALID;
+    assign pending_invalid[i] = op[i] == SNP_INVALID && reads_ahead[i] == '0;
   end
 
   // a slot can leave by its decision and another by its answer in one

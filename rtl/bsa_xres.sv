@@ -749,8 +749,9 @@ module bsa_xres
       if (pending_ar_valid[q] && pending_addr[q] == ar_addr) begin
         ar_pending_hit = 1'b1;
       end
-      // a read of another line of the set sees the way that an earlier
-      // SNP_INVALID frees, also while that snoop waits for a snoop entry
+      // a read of another line of the set sees the way that a SNP_INVALID
+      // accepted before it frees, also while that snoop waits for a snoop
+      // entry; the queue flags no SNP_INVALID that came after the read
       if (pending_ar_valid[q] && pending_invalid[q]
           && pending_addr[q][PLACE_BITS-1:0] == ar_addr[PLACE_BITS-1:0]) begin
         ar_pending_hit = 1'b1;

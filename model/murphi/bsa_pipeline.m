@@ -81,6 +81,7 @@ type
     invalid: boolean;
     waitSnoopEntry: boolean;
     waitEntry: Entry;
+    lookedUp: boolean;
     behindRead: boolean;
     behindWrite: boolean;
   end;
@@ -263,6 +264,17 @@ begin
     if (queue[q].status = QueueWait | queue[q].status = QueuePipe | queue[q].status = QueuePark)
        & queue[q].line = l
        & !(read & queue[q].behindRead) & !(!read & queue[q].behindWrite) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- an older snoop of the queue waits for a snoop entry
+function EntryWaitAhead(q: QueueIndex): boolean;
+begin
+  for p: QueueIndex do
+    if p < q & queue[p].status = QueuePark & queue[p].waitSnoopEntry then
       return true;
     end;
   end;
@@ -628,14 +640,14 @@ begin
   -- follows them, so a snoop that follows no other snoop never waits
   otherAllowed := readAllowed & (!bufferValid | !s3.valid | bufferSet = SetOf(s3.line));
 
+  -- only a snoop that waits for a snoop entry holds back the ones behind it
   snoopPick := false;
   blocked := false;
   for q: QueueIndex do
     if !snoopPick & !blocked then
-      if queue[q].status = QueuePark
-         | (queue[q].status = QueueWait & (queue[q].behindRead | queue[q].behindWrite)) then
+      if queue[q].status = QueuePark & queue[q].waitSnoopEntry then
         blocked := true;
-      elsif queue[q].status = QueueWait then
+      elsif queue[q].status = QueueWait & !queue[q].behindRead & !queue[q].behindWrite then
         snoopPick := true;
         snoopSlot := q;
       end;
@@ -693,9 +705,13 @@ begin
       if writeStuck | (clusterPick & !pickAr) then
         queue[q].behindWrite := false;
       elsif awValid & awFresh & !awEntry & Room() & awLine = queue[q].line
-            & (queue[q].status = QueuePark | (queue[q].status = QueueWait & (!snoopPick | snoopSlot != q))) then
+            & (queue[q].status = QueuePark
+               | (queue[q].status = QueueWait & (!snoopPick | snoopSlot != q)
+                  & (!queue[q].lookedUp | EntryWaitAhead(q)))) then
         -- a WriteBack or Evict goes ahead of a snoop of its line that
-        -- waits or is parked, except the one issued at this edge
+        -- waits or is parked, except the one issued at this edge and one
+        -- that has parked on an entry, unless a snoop that waits for a
+        -- snoop entry holds that one back
         queue[q].behindWrite := true;
       end;
     end;
@@ -872,6 +888,7 @@ begin
             queue[q].status := QueuePark;
             queue[q].waitSnoopEntry := false;
             queue[q].waitEntry := parkEntry;
+            queue[q].lookedUp := true;
           end;
         end;
       elsif takeData then
@@ -885,6 +902,7 @@ begin
             queue[q].status := QueuePark;
             queue[q].waitSnoopEntry := true;
             undefine queue[q].waitEntry;
+            queue[q].lookedUp := false;
           end;
         end;
       else
@@ -1166,6 +1184,7 @@ begin
         queue[q].invalid := a = ActSnoopInvalid;
         queue[q].waitSnoopEntry := false;
         undefine queue[q].waitEntry;
+        queue[q].lookedUp := false;
         queue[q].behindRead := readBefore & arValid;
         queue[q].behindWrite := writeBefore & awValid;
       end;
@@ -1484,6 +1503,17 @@ cover "snoop behind an AW"
 
 cover "parked snoop behind an AW"
   exists q: QueueIndex do queue[q].status = QueuePark & queue[q].waitSnoopEntry & queue[q].behindWrite end;
+
+cover "snoop looked up past a parked one"
+  exists p: QueueIndex do exists q: QueueIndex do
+    p < q & queue[p].status = QueuePark & !queue[p].waitSnoopEntry & queue[q].status = QueuePipe
+  end end;
+
+cover "snoop kept ahead of a write after parking"
+  exists q: QueueIndex do
+    queue[q].status = QueueWait & queue[q].lookedUp & awValid & awLine = queue[q].line
+    & !queue[q].behindWrite
+  end;
 
 cover "read leaving"
   exists e: Entry do entries[e].valid & entries[e].kind = KindRead & entries[e].phase = Leaving end;
