@@ -426,9 +426,16 @@ earlier and being looked up
 AW, snoop of the same line accepted    looked up ahead of the snoop unless another
 earlier that waits to be looked up     transient entry holds it back. The snoop
 (for an older snoop or for a snoop     then meets the WriteBack entry, or finds
-entry)                                 the line in I after an Evict
+entry)                                 the line in I after an Evict. A snoop that
+                                       was looked up and waits for an entry of its
+                                       line counts as being looked up, unless a
+                                       snoop that waits for a snoop entry holds
+                                       it back
 SNP_INVALID, then an AR of another     the AR sees the way that the snoop frees, so
 line of its set                        no victim is evicted for it instead
+AR, then a SNP_INVALID of another      the order is free. The AR does not wait for
+line of its set                        the snoop, and may evict a line of the set
+                                       although the snoop frees a way
 two operations on one set in           the second sees the first's update, so two
 consecutive cycles                     allocations never take the same way
 snoop and AR or AW of one line in      the snoop counts as accepted earlier (rows
@@ -489,7 +496,9 @@ agent is out of reset. A cluster request that finds no free entry or slot
 waits on its channel (ready low). A snoop that needs an AC snoop and finds
 no free snoop entry waits in the agent's snoop queue of four places and
 holds back the snoops accepted after it, except one already being looked
-up, which may be answered first. The snoop's wait does not depend on a
+up, which may be answered first. No other wait of a snoop, for an AR or AW
+of its line or for a transient entry of its line, holds back the snoops
+accepted after it. The snoop's wait does not depend on a
 completion from the home agent. ``cpu_snp_ready`` is low while all four
 places are taken. While the CPU port answers snoops itself,
 ``cpu_snp_ready`` is high only while no snoop is inside the accelerator
