@@ -156,9 +156,12 @@ The ACE port takes a new AR or AW (``ace_arready`` and ``ace_awready``
 high) only while the requests that it already holds, with one more on each
 channel, would all find room at issue. A read is counted as two general
 entries, its own and the victim entry that it reserves, and as one data
-slot and one downward line, and a write as one entry and one slot. An AR or
-AW that the port has taken is therefore not held back for room, except by
-a retry, and a snoop that arrives after it can wait for it.
+slot and one downward line, and a write as one entry and one slot. An AW
+that the cluster shows for a line with an AC snoop outstanding is also taken
+while only that AW, and no further AR, finds room beyond the requests held,
+because the cluster may hold the CR response until the B of that write. An
+AR or AW that the port has taken is therefore not held back for room, except
+by a retry, and a snoop that arrives after it can wait for it.
 
 ======================  ===================================================================
 Kind                    Phases
@@ -202,7 +205,9 @@ respond        SNP_RESP without data
 COMP_ACK of a read is sent after RACK, and the update is issued once
 COMP_ACK has been passed to the CPU port. Until the update the way stays
 in R, RS, RU or C, which no victim choice takes, so no AC snoop of a victim
-eviction reaches the cluster between R and RACK. After the update the
+eviction reaches the cluster between R and RACK. A CleanUnique answered
+without a request holds back a snoop of its line from its decision until
+RACK, so that the snoop's AC snoop follows RACK. After the update the
 COMP_ACK beat pins the way until it is credited. A snoop that the home
 agent sends after COMP_ACK parks on the entry until its update has
 decided, and then sees the final state. The entry leaves with the update
@@ -215,16 +220,26 @@ beats are in, and B responses leave in AW order.
 The ACE port issues a WriteBack only once its W beats are in, so a crossing
 WriteBack can still be in the port when the CR response arrives. A snoop or
 victim entry whose line was in U therefore notes every WriteBack of its line
-that the port accepts while the entry waits for AC or CR. The compare uses
-the port's register of the last accepted AW in the cycle after the AW
-transfer, and it also acts on a CR response taken in that cycle, so an AW
-and a CR response in the same cycle are ordered AW first. This order is
-exact while the port passes each CR response on in the cycle after its
-transfer. A CR response held in the port because the CD order FIFO is full
-also sees the AWs accepted while it waits. A CR response without data then
-moves a noted entry to keep, where it still counts as an outstanding AC
-snoop until the WriteBack is issued as a crossing and its beats are kept
-for it.
+that the port accepts before the CR response. While the entry waits for AC
+or CR it compares its line with the port's head and with the entry behind
+it, when either is a WriteBack, since these can have been accepted before
+the entry was made, and with the port's register of the last accepted AW in
+the cycle after an AW transfer. That last compare also acts on a CR
+response taken in that cycle, so an AW and a CR response in the same cycle
+are ordered AW first. This order is exact while the port passes each CR
+response on in the cycle after its transfer. A CR response held in the port
+because the CD order FIFO is full also sees the AWs accepted while it
+waits. A CR response without data then moves a noted entry to keep, where
+it still counts as an outstanding AC snoop until the WriteBack is issued as
+a crossing and its beats are kept for it.
+
+An AC snoop is passed to the port only in a cycle in which the port shows
+no AC snoop or the cluster takes the one shown, so it is shown from the
+next cycle and never waits in the port unseen. A write that crosses an
+entry whose AC snoop has not yet been passed on gets its B at once, and the
+AC snoop then waits for that write's WACK, because the cluster may see no
+snoop of the line between B and WACK. A later crossing write of the line
+takes the wait over.
 
 Updates and retries are offered to the resolver from a register, and B
 from another, so neither the pick among the entries nor the head of the
@@ -264,7 +279,9 @@ AR or AW before the snoop was accepted     port, the head or the entry behind it
                                            sent and an entry that is leaving do not.
 snoop meets an entry that waits (W beats,  the snoop parks on that entry and is looked up again
 CR, CD or kept W beats of a victim, a      when the entry has moved on
-read with its data before its update)
+read with its data before its update, a
+CleanUnique answered at once before its
+RACK)
 snoop meets a WriteBack or victim entry    SNP_RESP with the entry's data, shared 0; the entry
 with its data and no COMP                  is cancelled
 snoop needs an AC snoop                    a snoop entry is taken and the state written; with no

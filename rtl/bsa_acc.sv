@@ -245,6 +245,8 @@ module bsa_acc
   logic [1:0]             port_writes;
   logic                   accept_ok;
   logic                   aw_new_back;
+  logic                   aw_second_back;
+  logic                   aw_cross_ok;
   logic                   ar_held;
   logic                   aw_held;
   logic [LINE_BITS-1:0]   ar_addr;
@@ -564,7 +566,9 @@ module bsa_acc
     .ar_bound        (port_reads),
     .aw_bound        (port_writes),
     .accept_ok       (accept_ok),
-    .aw_new_back     (aw_new_back)
+    .aw_cross_ok     (aw_cross_ok),
+    .aw_new_back     (aw_new_back),
+    .aw_second_back  (aw_second_back)
   );
 
   // tag banks
@@ -824,6 +828,13 @@ module bsa_acc
     .aw_cross_keep       (aw_cross_keep),
     .aw_accepted         (aw_new_back),
     .aw_accepted_line    (aw_second_line),
+    .aw_head_held        (aw_held),
+    .aw_head_evict       (aw_kind),
+    .aw_second_back      (aw_second_back),
+    .aw_shown_valid      (ace_awvalid),
+    .aw_shown_ready      (ace_awready),
+    .aw_shown_line       (ace_awaddr[ADDR_BITS-1:6]),
+    .aw_cross_ok         (aw_cross_ok),
     .request_entry       (request_entry),
     .held_entry          (held_entry),
     .request_ok          (request_ok),
@@ -920,6 +931,8 @@ module bsa_acc
     .kept_valid          (kept_valid),
     .kept_entry          (kept_entry),
     .kept_take           (kept_take),
+    .ac_shown_valid      (ace_acvalid),
+    .ac_shown_ready      (ace_acready),
     .ac_valid            (ac_valid),
     .ac_entry            (ac_entry),
     .ac_addr             (ac_addr),

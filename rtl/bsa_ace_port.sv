@@ -151,9 +151,12 @@ module bsa_ace_port
   output logic [1:0]             ar_bound,
   output logic [1:0]             aw_bound,
   input  logic                   accept_ok,
+  input  logic                   aw_cross_ok,
 
-  // a WriteBack accepted at the last edge, whose line is aw_second_line
-  output logic                   aw_new_back
+  // a WriteBack accepted at the last edge, whose line is aw_second_line,
+  // and a WriteBack held behind the head on that line
+  output logic                   aw_new_back,
+  output logic                   aw_second_back
 );
 
   // read and write kinds toward the core
@@ -316,7 +319,7 @@ module bsa_ace_port
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .hold      (stop || !accept_ok),
+    .hold      (stop || !(accept_ok || aw_cross_ok)),
     .in_valid  (ace_awvalid),
     .in_ready  (ace_awready),
     .in_data   (aw_in),
@@ -829,6 +832,7 @@ module bsa_ace_port
   assign ar_second_held = ar_count == 2'd2 && ar_last_supported && !ar_last_new;
   assign aw_second_held = aw_count == 2'd2 && aw_last_supported && !aw_last_new;
   assign aw_new_back = aw_last_new && aw_last_back;
+  assign aw_second_back = aw_second_held && aw_last_back;
 
   // nothing held in the port
   assign idle = !ar_head_valid

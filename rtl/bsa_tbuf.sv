@@ -21,9 +21,19 @@ module bsa_tbuf
   output logic [ENTRY_BITS-1:0]                  aw_cross_entry,
   output logic                                   aw_cross_keep,
 
-  // a WriteBack accepted by the port at the last edge
+  // a WriteBack accepted by the port at the last edge, and the WriteBacks
+  // that the port holds: its head, and the entry behind it on the last line
   input  logic                                   aw_accepted,
   input  logic [LINE_BITS-1:0]                   aw_accepted_line,
+  input  logic                                   aw_head_held,
+  input  logic                                   aw_head_evict,
+  input  logic                                   aw_second_back,
+
+  // an AW that the cluster shows on the ACE port and that was not taken
+  input  logic                                   aw_shown_valid,
+  input  logic                                   aw_shown_ready,
+  input  logic [LINE_BITS-1:0]                   aw_shown_line,
+  output logic                                   aw_cross_ok,
 
   // resources for the next issue
   output logic [ENTRY_BITS-1:0]                  request_entry,
@@ -143,7 +153,9 @@ module bsa_tbuf
   output logic [ENTRY_BITS-1:0]                  kept_entry,
   input  logic                                   kept_take,
 
-  // AC snoops
+  // AC snoops, and the AC valid and ready of the ACE port
+  input  logic                                   ac_shown_valid,
+  input  logic                                   ac_shown_ready,
   output logic                                   ac_valid,
   output logic [ENTRY_BITS-1:0]                  ac_entry,
   output logic [LINE_BITS-1:0]                   ac_addr,
@@ -270,6 +282,8 @@ module bsa_tbuf
   logic [N-1:0]                   crossed;
   logic [N-1:0]                   b_done;
   logic [N-1:0]                   w_acked;
+  logic [N-1:0]                   ac_wait;
+  logic [N-1:0][ENTRY_BITS-1:0]   ac_wait_write;
   logic [N-1:0][ENTRY_BITS-1:0]   pred;
   logic [TB_SNOOP_RESERVE-1:0][SNOOP_ID_BITS-1:0] snoop_id;
   logic [TB_SNOOP_RESERVE-1:0]    snoop_invalid;
@@ -282,6 +296,8 @@ module bsa_tbuf
   logic [N-1:0] ar_hits;
   logic [N-1:0] aw_hits;
   logic [N-1:0] ac_out;
+  logic [N-1:0] last_hits;
+  logic [N-1:0] port_backs;
   logic [N-1:0] crossing;
   logic [N-1:0] tail_hits;
   logic [N-1:0] settled;
@@ -310,19 +326,23 @@ module bsa_tbuf
       aw_hits[i] = matchable[i] && addr[i] == aw_match_addr;
       ac_out[i] = (kind[i] == KIND_SNOOP || kind[i] == KIND_VICTIM)
                 && (phase[i] == ACSEND || phase[i] == CRWAIT || (phase[i] == KEEPWAIT && !keeping[i]));
-      crossing[i] = crossed[i] || (aw_accepted && ac_out[i] && was_unique[i] && addr[i] == aw_accepted_line);
+      last_hits[i] = addr[i] == aw_accepted_line;
+      port_backs[i] = ((aw_accepted || aw_second_back) && last_hits[i])
+                    || (aw_head_held && !aw_head_evict && aw_hits[i]);
+      crossing[i] = crossed[i] || (aw_accepted && ac_out[i] && was_unique[i] && last_hits[i]);
       tail_hits[i] = valid[i] && tail[i] && ace_id[i] == ar_match_id;
     end
   end
 
-  // a WriteBack accepted while the AC snoop of its line waits for its CR.
-  // The note lasts only while the entry waits for AC or CR, so that no
-  // allocation has to clear it.
+  // a WriteBack of the line accepted before the CR response of the entry's
+  // AC snoop. Every one that the port holds is noted, also one accepted
+  // before the entry was made. The note lasts only while the entry waits for
+  // AC or CR, so that no allocation has to clear it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crossed <= '0;
     end else begin
-      crossed <= valid & ac_out & crossing;
+      crossed <= valid & ac_out & (crossed | (was_unique & port_backs));
     end
   end
 
@@ -454,6 +474,47 @@ module bsa_tbuf
                   && (SLOT_BITS + 2)'(slot_count) >= slots_needed
                   && lines_needed <= (SLOT_BITS + 2)'(LINE_SLOTS);
 
+  // room for what the port holds and one more write alone, which a write
+  // that crosses an AC snoop is let in with
+  logic write_ok;
+
+  assign write_ok = (COUNT_BITS + 2)'(free_count) + (COUNT_BITS + 2)'(2) >= entries_needed
+                  && (SLOT_BITS + 2)'(slot_count) + (SLOT_BITS + 2)'(1) >= slots_needed;
+
+  // the cluster may hold a CR response until the B of its own write of the
+  // line, so an AW that it shows for a line with an AC snoop outstanding is
+  // let in without the room for a further AR that accept_ok keeps. A shown
+  // AW that was not taken at the last edge is still shown.
+  logic                 shown_waits;
+  logic [LINE_BITS-1:0] shown_line;
+  logic [N-1:0]         shown_hits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shown_waits <= 1'b0;
+    end else begin
+      shown_waits <= aw_shown_valid && !aw_shown_ready;
+    end
+  end
+
+  bsa_data_reg #(
+    .WIDTH (LINE_BITS)
+  ) u_shown_line (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (aw_shown_valid),
+    .d       (aw_shown_line),
+    .q       (shown_line)
+  );
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      shown_hits[i] = valid[i] && ac_out[i] && addr[i] == shown_line;
+    end
+  end
+
+  assign aw_cross_ok = shown_waits && !aw_shown_ready && shown_hits != '0 && write_ok;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       down_reserved <= '0;
@@ -499,7 +560,7 @@ module bsa_tbuf
       req_ready_entries[i] = valid[i] && phase[i] == REQUEST && !blocked[i];
       rsp_ready_entries[i] = valid[i] && (phase[i] == ACK || phase[i] == RESPOND || (phase[i] == WBDATA && cancel[i]));
       wbdata_ready_entries[i] = valid[i] && phase[i] == WBDATA && !cancel[i];
-      ac_ready_entries[i] = valid[i] && phase[i] == ACSEND;
+      ac_ready_entries[i] = valid[i] && phase[i] == ACSEND && !ac_wait[i];
       token_ready_entries[i] = valid[i] && phase[i] == TOKEN && !blocked[i];
       entry_op_ready_entries[i] = valid[i] && (phase[i] == UPDATE || phase[i] == RETRY);
       kept_ready_entries[i] = valid[i] && phase[i] == SENDKEPT;
@@ -588,7 +649,10 @@ module bsa_tbuf
   assign rsp_valid = rsp_pick != '0;
   assign wbdata_valid = wbdata_pick != '0;
   assign wbdata_entry = encode(wbdata_pick);
-  assign ac_valid = ac_pick != '0;
+  // an AC snoop is offered only while the port shows none or the one shown
+  // is taken, so that it is shown from the next cycle and never waits unseen
+  // in the port. ACREADY is a late input and only gates the offer.
+  assign ac_valid = ac_pick != '0 && (!ac_shown_valid || ac_shown_ready);
   assign ac_entry = encode(ac_pick);
   assign token_valid = token_pick != '0;
   assign token_entry = encode(token_pick);
@@ -663,6 +727,7 @@ module bsa_tbuf
   logic [N-1:0] cd_hit;
   logic [N-1:0] pred_hit;
   logic [N-1:0] keep_hit;
+  logic [N-1:0] cross_hit;
   logic [N-1:0] kept_hit;
   logic [N-1:0] send_kept_hit;
 
@@ -689,6 +754,7 @@ module bsa_tbuf
   assign cd_hit = cd_done ? decode(cd_entry) : '0;
   assign pred_hit = (alloc_request && alloc_pred_found) ? decode(alloc_pred) : '0;
   assign keep_hit = alloc_keep ? decode(alloc_keep_entry) : '0;
+  assign cross_hit = (alloc_request && alloc_cross) ? decode(alloc_keep_entry) : '0;
   assign kept_hit = w_kept ? decode(w_kept_entry) : '0;
   assign send_kept_hit = kept_take ? kept_pick : '0;
 
@@ -1024,6 +1090,27 @@ module bsa_tbuf
       end
     end
 
+    // an AC snoop that a write crossed before it was shown waits for the
+    // WACK of that write, since the cluster may see no snoop of the line
+    // between B and WACK; a later crossing write takes the wait over
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ac_wait[i] <= 1'b0;
+      end else if (load_request || load_held || load_snoop) begin
+        ac_wait[i] <= 1'b0;
+      end else if (cross_hit[i] && phase[i] == ACSEND && !ac_hit[i]) begin
+        ac_wait[i] <= 1'b1;
+      end else if (wack_valid && wack_entry == ac_wait_write[i]) begin
+        ac_wait[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (cross_hit[i]) begin
+        ac_wait_write[i] <= request_entry;
+      end
+    end
+
     if (SNOOP_ENTRY) begin : g_snoop
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -1058,8 +1145,7 @@ module bsa_tbuf
       if (valid[i]) begin
         case (kind[i])
           KIND_READ, KIND_CLEAN_UNIQUE: begin
-            entry_parks[i] = phase[i] == LOOKUP || (phase[i] == TOKEN && !direct[i])
-                           || (phase[i] == DELIVERED && !direct[i])
+            entry_parks[i] = phase[i] == LOOKUP || phase[i] == TOKEN || phase[i] == DELIVERED
                            || phase[i] == UPDATE || phase[i] == UPDATE_ISSUED || phase[i] == ACK;
           end
           KIND_WRITE_BACK: begin
