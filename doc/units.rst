@@ -55,3 +55,9 @@ on B, so that SLVERR responses keep ID order. The core keeps ID order for
 what it sends: a read is issued to the home agent only when every older
 read of its ID has received its data, and the data buffer's downward FIFO
 gives R lines in arrival order.
+
+The W buffer holds four beats. A WriteBack is passed to the core once both
+of its beats are in, also while the beats of WriteBacks already passed wait
+ahead of them for the core, so that the W channel does not wait for the
+core's lookup of each WriteBack. The port offers an AW head from a
+register, from the second cycle in which it is the head.

@@ -231,7 +231,9 @@ response on in the cycle after its transfer. A CR response held in the port
 because the CD order FIFO is full also sees the AWs accepted while it
 waits. A CR response without data then moves a noted entry to keep, where
 it still counts as an outstanding AC snoop until the WriteBack is issued as
-a crossing and its beats are kept for it.
+a crossing and its beats are kept for it. A CR response with Error is taken
+as one without data, and its CD beats, when it also has DataTransfer, are
+taken and dropped.
 
 An AC snoop is passed to the port only in a cycle in which the port shows
 no AC snoop or the cluster takes the one shown, so it is shown from the
@@ -333,7 +335,9 @@ previous cycle with the same head. The check against allocations in S2 and
 S3 is registered in the same way, from the ops taken in the previous cycle
 and those then in S2, and the head's line, kind and ID come from registers
 of the previous cycle. The port keeps a head valid until it is taken, so a
-head that was valid and not taken is still valid. The sweep after a stop
+head that was valid and not taken is still valid. The port offers an AW
+head only once it has been the head for a cycle, so the resolver may issue
+it in the first cycle of the offer. The sweep after a stop
 waits for heads that were not valid in the previous cycle and for an empty
 pipeline, in place of a compare with its set. The snoop's own match is registered at
 its issue (edge 2). A victim entry made while the snoop is in S2 is found

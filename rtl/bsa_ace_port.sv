@@ -175,7 +175,8 @@ module bsa_ace_port
 
   // sizing
   localparam int ACK_DEPTH = 8;
-  localparam int W_DEPTH = 3;
+  localparam int W_DEPTH = 4;
+  localparam int W_COUNT_BITS = $clog2(W_DEPTH + 1);
   localparam int COUNT_BITS = 4;
 
   // read channel owner
@@ -231,7 +232,6 @@ module bsa_ace_port
   // narrow, which costs a few gates of the input budget
   logic       ar_snoop_ok;
   logic [1:0] ar_kind;
-  logic       ar_len_ok;
   logic       ar_supported;
   ar_entry_t  ar_in;
 
@@ -246,9 +246,8 @@ module bsa_ace_port
     endcase
   end
 
-  assign ar_len_ok = ace_arlen == ((ar_kind == READ_CLEAN_UNIQUE) ? 8'd0 : 8'd1);
   assign ar_supported = ar_snoop_ok
-                      && ar_len_ok
+                      && (ace_arlen == 8'd1)
                       && (ace_arsize == SIZE_32_BYTES)
                       && ((ace_arburst == BURST_INCR) || (ace_arburst == BURST_WRAP))
                       && (ace_araddr[5:0] == '0)
@@ -329,11 +328,12 @@ module bsa_ace_port
   );
 
   // beats are counted against the AW length, so wlast is left unused
-  logic                 w_head_valid;
-  logic                 w_head_ready;
-  logic [DATA_BITS-1:0] w_head_data;
-  logic                 w_pair;
-  logic                 w_pair_full;
+  logic                    w_head_valid;
+  logic                    w_head_ready;
+  logic [DATA_BITS-1:0]    w_head_data;
+  logic [W_COUNT_BITS-1:0] w_owed;
+  logic                    w_pair;
+  logic                    w_pair_full;
 
   bsa_ace_wbuf #(
     .DEPTH (W_DEPTH)
@@ -348,8 +348,9 @@ module bsa_ace_port
     .out_valid      (w_head_valid),
     .out_ready      (w_head_ready),
     .out_data       (w_head_data),
-    .out_pair       (w_pair),
-    .out_pair_full  (w_pair_full)
+    .pair_skip      (w_owed),
+    .pair_valid     (w_pair),
+    .pair_full      (w_pair_full)
   );
 
   bsa_ace_fifo #(
@@ -446,25 +447,19 @@ module bsa_ace_port
   logic ar_settled;
   logic read_head_zero;
   logic read_head_full;
-  logic aw_settled;
   logic write_head_zero;
-  logic write_head_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_settled <= 1'b0;
       read_head_zero <= 1'b0;
       read_head_full <= 1'b0;
-      aw_settled <= 1'b0;
       write_head_zero <= 1'b0;
-      write_head_full <= 1'b0;
     end else begin
       ar_settled <= ar_head_valid && !ar_head_ready;
       read_head_zero <= read_id_zero;
       read_head_full <= read_id_full;
-      aw_settled <= aw_head_valid && !aw_head_ready;
       write_head_zero <= write_id_zero;
-      write_head_full <= write_id_full;
     end
   end
 
@@ -614,7 +609,8 @@ module bsa_ace_port
 
   // writes to the core
   logic [1:0] aw_state;
-  logic       w_pass;
+  logic       aw_offer;
+  logic       aw_back_fire;
   logic [7:0] w_beat;
   logic       aw_back;
   logic       aw_evict;
@@ -627,23 +623,39 @@ module bsa_ace_port
   logic       write_error_fire;
 
   // a WriteBack is decided only when both of its beats are in, since a
-  // strobe low turns it into an error
+  // strobe low turns it into an error. Its beats are the pair behind the
+  // beats of WriteBacks already issued (w_owed), which the core takes in
+  // AW order, so a WriteBack may be issued while those are still in.
   assign aw_back = aw_head_valid && aw_head.supported && (aw_head.kind == WRITE_BACK);
   assign aw_evict = aw_head_valid && aw_head.supported && (aw_head.kind == WRITE_EVICT);
-  assign aw_decided = aw_back && !w_pass && w_pair;
-  assign aw_req_valid = (aw_state == AW_HEAD)
-                      && aw_settled
-                      && (aw_evict || (aw_decided && w_pair_full))
-                      && !write_head_full;
+  assign aw_decided = aw_back && w_pair;
+
+  // a head is offered from a register once it has stayed a cycle, so the
+  // resolver's checks of the previous cycle are of this head. Its pair
+  // cannot leave meanwhile, and the count of its id cannot rise.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_offer <= 1'b0;
+    end else begin
+      aw_offer <= (aw_state == AW_HEAD)
+                && !aw_head_ready
+                && (aw_evict || (aw_decided && w_pair_full))
+                && !write_id_full;
+    end
+  end
+
+  assign aw_req_valid = aw_offer;
   assign aw_req_addr = aw_head.line;
   assign aw_req_kind = aw_head.kind;
   assign aw_req_id = aw_head.id;
   assign aw_req_fire = aw_req_valid && aw_req_ready;
+  assign aw_back_fire = aw_req_fire && (aw_head.kind == WRITE_BACK);
 
-  assign aw_to_error = (aw_state == AW_HEAD) && !w_pass
+  // a refused AW drops beats from the head, so it waits for the issued ones
+  assign aw_to_error = (aw_state == AW_HEAD) && (w_owed == '0)
                      && ((aw_head_valid && !aw_head.supported) || (aw_decided && !w_pair_full));
 
-  assign w_data_valid = w_pass && w_head_valid;
+  assign w_data_valid = (w_owed != '0) && w_head_valid;
   assign w_data_data = w_head_data;
   assign w_data_last = w_beat[0];
   assign w_data_fire = w_data_valid && w_data_ready;
@@ -658,7 +670,7 @@ module bsa_ace_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_state <= AW_HEAD;
-      w_pass <= 1'b0;
+      w_owed <= '0;
       w_beat <= '0;
     end else begin
       case (aw_state)
@@ -680,11 +692,7 @@ module bsa_ace_port
           end
         end
       endcase
-      if (aw_req_fire && (aw_head.kind == WRITE_BACK)) begin
-        w_pass <= 1'b1;
-      end else if (w_data_fire && w_data_last) begin
-        w_pass <= 1'b0;
-      end
+      w_owed <= w_owed + {aw_back_fire, 1'b0} - W_COUNT_BITS'(w_data_fire);
       if (w_data_fire || w_drop_fire) begin
         w_beat <= ((w_data_fire && w_data_last) || (w_drop_fire && w_drop_last)) ? '0 : w_beat + 1'b1;
       end
@@ -838,7 +846,7 @@ module bsa_ace_port
   assign idle = !ar_head_valid
               && !aw_head_valid
               && !w_head_valid
-              && !w_pass
+              && (w_owed == '0)
               && (aw_state == AW_HEAD)
               && (r_owner == OWNER_NONE)
               && !ace_rvalid

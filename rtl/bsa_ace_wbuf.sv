@@ -13,8 +13,9 @@ module bsa_ace_wbuf
   output logic                 out_valid,
   input  logic                 out_ready,
   output logic [DATA_BITS-1:0] out_data,
-  output logic                 out_pair,
-  output logic                 out_pair_full
+  input  logic [$clog2(DEPTH + 1)-1:0] pair_skip,
+  output logic                 pair_valid,
+  output logic                 pair_full
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -24,6 +25,7 @@ module bsa_ace_wbuf
 
   logic [POINTER_BITS-1:0]   write_pointer;
   logic [POINTER_BITS-1:0]   read_pointer;
+  logic [POINTER_BITS-1:0]   first_pointer;
   logic [POINTER_BITS-1:0]   second_pointer;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
@@ -52,12 +54,10 @@ module bsa_ace_wbuf
       read_pointer <= '0;
       in_ready <= 1'b0;
       out_valid <= 1'b0;
-      out_pair <= 1'b0;
     end else begin
       count <= count_next;
       in_ready <= count_next != FULL_COUNT;
       out_valid <= count_next != '0;
-      out_pair <= count_next > COUNT_BITS'(1);
       if (in_fire) begin
         write_pointer <= (write_pointer == LAST_POINTER) ? '0 : write_pointer + 1'b1;
       end
@@ -91,21 +91,35 @@ module bsa_ace_wbuf
     end
   end
 
-  // the two beats of a line at the head
-  assign second_pointer = (read_pointer == LAST_POINTER) ? '0 : read_pointer + 1'b1;
+  // the two beats of a line behind pair_skip beats
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer,
+                                                      input logic [COUNT_BITS-1:0] step);
+    logic [COUNT_BITS:0] sum;
+    sum = (COUNT_BITS + 1)'(pointer) + (COUNT_BITS + 1)'(step);
+    if (sum >= (COUNT_BITS + 1)'(DEPTH)) begin
+      sum = sum - (COUNT_BITS + 1)'(DEPTH);
+    end
+    return POINTER_BITS'(sum);
+  endfunction
+
+  assign first_pointer = advance(read_pointer, pair_skip);
+  assign second_pointer = advance(first_pointer, COUNT_BITS'(1));
+  assign pair_valid = ((COUNT_BITS + 1)'(count) >= (COUNT_BITS + 1)'(pair_skip) + (COUNT_BITS + 1)'(2));
 
   always_comb begin
     out_data = '0;
-    out_pair_full = 1'b0;
+    pair_full = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       if (read_pointer == POINTER_BITS'(i)) begin
         out_data = data[i];
-        out_pair_full = strobe_full[i];
+      end
+      if (first_pointer == POINTER_BITS'(i)) begin
+        pair_full = strobe_full[i];
       end
     end
     for (int i = 0; i < DEPTH; i++) begin
       if (second_pointer == POINTER_BITS'(i)) begin
-        out_pair_full = out_pair_full & strobe_full[i];
+        pair_full = pair_full & strobe_full[i];
       end
     end
   end

@@ -379,8 +379,10 @@ module bsa_dbuf
   end
 
   // reads of the queue head use the cycles in which the hold register
-  // neither writes nor passes a beat
-  assign up_credit = up_stage_count == 2'd0 || (up_stage_count == 2'd1 && !up_reading_q);
+  // neither writes nor passes a beat. A stream of WriteBack lines, each
+  // written and read through the one port, leaves no cycle idle, so the
+  // stage has a third entry to let reads follow each other.
+  assign up_credit = up_stage_count < 2'd2 || (up_stage_count == 2'd2 && !up_reading_q);
   assign up_read = !up_hold_done && up_queued && up_credit;
   assign up_queue_pop = up_read && up_beat_q;
 
@@ -424,7 +426,8 @@ module bsa_dbuf
     : {up_hold_slot, up_hold_beat ? up_hold_tag : up_fill_tag, up_hold_beat, up_hold_data};
 
   bsa_dbuf_stage #(
-    .WIDTH (UP_STAGE_BITS)
+    .WIDTH (UP_STAGE_BITS),
+    .DEPTH (3)
   ) u_up_stage (
     .clk       (clk),
     .rst_n     (rst_n),

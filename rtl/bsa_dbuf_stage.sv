@@ -1,5 +1,6 @@
 module bsa_dbuf_stage #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,21 +15,25 @@ module bsa_dbuf_stage #(
   output logic [1:0]       count
 );
 
-  logic             write_ptr;
-  logic             read_ptr;
-  logic             pop;
-  logic [WIDTH-1:0] entry [2];
+  // count has two bits, so DEPTH is 2 or 3
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam logic [POINTER_BITS-1:0] LAST_POINTER = POINTER_BITS'(DEPTH - 1);
+
+  logic [POINTER_BITS-1:0] write_ptr;
+  logic [POINTER_BITS-1:0] read_ptr;
+  logic                    pop;
+  logic [WIDTH-1:0]        entry [DEPTH];
 
   assign pop = out_valid & out_ready;
 
-  // two entries, each behind its own clock gate
-  for (genvar e = 0; e < 2; e++) begin : g_entry
+  // each entry behind its own clock gate
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic gated_clk;
     logic [WIDTH-1:0] value;
 
     bsa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_ptr == 1'(e)),
+      .enable      (push && write_ptr == POINTER_BITS'(e)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -43,12 +48,16 @@ module bsa_dbuf_stage #(
   // pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
+      write_ptr <= '0;
+      read_ptr <= '0;
       count <= 2'd0;
     end else begin
-      write_ptr <= write_ptr ^ push;
-      read_ptr <= read_ptr ^ pop;
+      if (push) begin
+        write_ptr <= (write_ptr == LAST_POINTER) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == LAST_POINTER) ? '0 : read_ptr + 1'b1;
+      end
       if (push && !pop) begin
         count <= count + 2'd1;
       end else if (pop && !push) begin
@@ -71,6 +80,6 @@ module bsa_dbuf_stage #(
   end
 
   no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    !(push && count == 2'd2 && !pop));
+    !(push && count == 2'(DEPTH) && !pop));
 
 endmodule

@@ -878,7 +878,8 @@ module bsa_transfer
   assign cr_entry = ac_head;
   assign cr_data = cr_rsp_resp[CR_DATA_TRANSFER] && !cr_rsp_resp[CR_ERROR];
 
-  // CD beats of a victim that was not unique are dropped
+  // every CR response with DataTransfer has CD beats, also one with Error,
+  // whose beats are dropped as are those of a victim that was not unique
   bsa_ace_fifo #(
     .WIDTH (1 + ENTRY_BITS),
     .DEPTH (AC_DEPTH),
@@ -888,9 +889,9 @@ module bsa_transfer
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .hold      (1'b0),
-    .in_valid  (cr_fire && cr_data),
+    .in_valid  (cr_fire && cr_rsp_resp[CR_DATA_TRANSFER]),
     .in_ready  (cd_push_ready),
-    .in_data   ({!entry_keep_cd[index(ac_head)], ac_head}),
+    .in_data   ({cr_rsp_resp[CR_ERROR] || !entry_keep_cd[index(ac_head)], ac_head}),
     .out_valid (cd_head_valid),
     .out_ready ((cd_take && cd_data_last) || cd_second),
     .out_data  ({cd_head_drop, cd_head})

@@ -231,7 +231,6 @@ module bsa_xres
 
   // registered checks of the ar and aw heads
   logic                        ar_fresh;
-  logic                        aw_fresh;
   logic                        ar_snooped;
   logic                        aw_snooped;
   logic                        heads_same;
@@ -327,18 +326,20 @@ module bsa_xres
   assign ar_allocates = ar_read_kind != READ_CLEAN_UNIQUE;
   assign ar_clear = ar_fresh && !ar_match && !ar_snooped && !(aw_issued_last && heads_same) && !ar_ahead
                   && !ar_behind_write;
-  assign aw_clear = aw_fresh && !aw_match && !aw_cross && !aw_snooped && !(ar_issued_last && heads_same) && !aw_ahead;
+  assign aw_clear = aw_valid && !aw_match && !aw_cross && !aw_snooped && !(ar_issued_last && heads_same) && !aw_ahead;
   assign ar_room = request_ok && down_ok && (!ar_allocates || (held_ok && slot_ok));
   assign aw_room = request_ok && slot_ok && write_room;
   assign sweep_addr = {{(LINE_BITS - SET_BITS - 2){1'b0}}, sweep_pointer};
 
-  // no AR or AW in the cycle after a victim, whose entry their match missed
-  // the port keeps a head valid until it is taken, so a fresh head is valid
+  // no AR or AW in the cycle after a victim, whose entry their match missed.
+  // the port keeps an AR head valid until it is taken, so a fresh head is
+  // valid, and offers an AW head only once it has stayed a cycle, so the
+  // checks registered in that cycle are of this head
   assign ar_want = run && !victim_last && ar_clear && ar_room;
   assign aw_want = run && !victim_last && aw_clear && aw_room;
   // an AW meeting only an outstanding AC snoop of its line is answered at
   // once, because the cluster may hold that CR until the AW's B
-  assign cross_want = run && !victim_last && aw_fresh && aw_cross && !aw_match && !aw_snooped
+  assign cross_want = run && !victim_last && aw_valid && aw_cross && !aw_match && !aw_snooped
                     && !(ar_issued_last && heads_same) && request_ok && write_room && !aw_ahead;
 
   // a sweep waits for an empty pipeline instead of comparing its set, which
@@ -765,7 +766,6 @@ module bsa_xres
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_fresh <= 1'b0;
-      aw_fresh <= 1'b0;
       ar_snooped <= 1'b0;
       aw_snooped <= 1'b0;
       heads_same <= 1'b0;
@@ -777,10 +777,10 @@ module bsa_xres
       ar_ahead <= ar_ahead_next;
       aw_ahead <= aw_ahead_next;
       ar_fresh <= ar_valid && !ar_take;
-      aw_fresh <= aw_valid && !aw_take;
       ar_snooped <= ar_pending_hit;
       aw_snooped <= aw_pending_hit;
-      heads_same <= ar_valid && aw_valid && ar_addr == aw_addr;
+      // an AW head may be taken in the first cycle in which it is offered
+      heads_same <= ar_valid && ar_addr == aw_addr;
       ar_issued_last <= ar_take;
       aw_issued_last <= aw_take;
     end
@@ -871,7 +871,8 @@ module bsa_xres
   end
 
   a_ar_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ar_fresh |-> ar_valid);
-  a_aw_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) aw_fresh |-> aw_valid);
+  a_aw_stayed : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    aw_valid |-> $stable(aw_addr));
   a_one_decision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(cluster_s3_valid && entry_s3_valid));
   a_one_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
