@@ -967,6 +967,9 @@ package bsa_ref_pkg;
         cross_write(wr, null, v);
       end
       victims.push_back(v);
+      // such a write whose WACK has come is done
+      if (wr != null && wr.wack_done)
+        free_write(wr);
       if (behind != null)
         snoop_try(behind);
       item.v = v;
@@ -1367,6 +1370,17 @@ package bsa_ref_pkg;
         end
         r_busy = rd;
         rd.r_pos = 0;
+        // a CleanUnique whose AR the port held while a later SNP_INVALID of
+        // its line went first finds the line in I and is answered at once
+        if (rd.op == CLEAN_UNIQUE && rd.entry && !rd.req_sent && rd.invalidated) begin
+          count("CleanUnique looked up after a later snoop");
+          rd.entry = 0;
+          rd.op = -1;
+          rd.r_beats = 1;
+          rd.rresp = RESP_OKAY;
+          rd.has_data = 1;
+          reserve(rd.line, 0);
+        end
       end
       if (rd.r_pos >= (rd.has_data ? rd.r_beats : rd.r_avail))
         fail($sformatf("R beat %0d of ID %0d line %h before that beat of its data has arrived", rd.r_pos, axi_id,

@@ -133,6 +133,15 @@ module bsa_tb;
     $finish;
   end
 
+  // a run that the monitor finds stalled ends at once
+  initial begin
+    wait (u_monitor.stalled);
+    sb.report_outstanding(0);
+    $display("BENCH FAIL");
+    $error("stalled");
+    $finish;
+  end
+
   // helpers
 
   task automatic cycles(int n);
@@ -494,6 +503,85 @@ module bsa_tb;
                      u_monitor.fast_checked - checked, rounds, u_monitor.fast_exempt - exempt));
   endtask
 
+  function automatic bit home_has_request(line_t line);
+    foreach (u_home.active_req[id])
+      if (u_home.active_req[id].line == line)
+        return 1;
+    return 0;
+  endfunction
+
+  // Fast-path snoops behind a snoop that waits for an AR or AW of its own
+  // line in the ACE port, or that arrives after COMP_ACK and is passed by
+  // an Evict of its line. Neither waits for a snoop entry, so the fast-path
+  // snoop must be answered within the bound, and none may be exempt.
+  task automatic fast_behind_waiting_snoops();
+    longint checked = u_monitor.fast_checked;
+    longint exempt = u_monitor.fast_exempt;
+    line_t line = line_of(3, 203, 1343);
+    int n = 0;
+
+    // an AR of the line held in the port behind a refused read of 256 beats
+    u_cluster.r_ready_pct = 25;
+    u_cluster.raw_ar(5, {line_of(3, 205, 1345), 6'd0}, AR_READ_SHARED, 255);
+    u_cluster.read(line, AR_READ_SHARED, 6);
+    wait_address(0, line);
+    cycles(6);
+    cpu_takes(line, 0);
+    cycles(6);
+    cpu_takes(line_of(3, 204, 1344), 0);
+    wait_quiet(4000, "a snoop behind a read held in the port");
+    u_cluster.r_ready_pct = 100;
+    u_cluster.drop(line);
+
+    // a WriteBack whose W beats the cluster holds back
+    line = line_of(1, 201, 1341);
+    u_home.grant_e_pct = 100;
+    fill_line(line, AR_READ_UNIQUE, 1);
+    @(posedge clk);
+    u_cluster.write_back(line, 2, 40);
+    wait_address(1, line);
+    cycles(4);
+    cpu_takes(line, 1);
+    cycles(5);
+    cpu_takes(line_of(1, 202, 1342), 0);
+    wait_quiet(4000, "a snoop behind a WriteBack that waits for its W beats");
+
+    // a snoop one cycle after COMP_ACK, and an Evict of its line three
+    // cycles after the snoop. The RACKs of eight reads come on consecutive
+    // cycles, and the snoop is of the line acknowledged last.
+    u_home.grant_e_pct = 0;
+    u_cluster.ack_delay_min = 1000;
+    for (int i = 0; i < 8; i++)
+      u_cluster.read(line_of(i % 4, 200 + i / 4, 1340), AR_READ_SHARED, i);
+    while (sb.rack_order.size() < 8 && n < 400) begin
+      @(posedge clk);
+      n++;
+    end
+    if (sb.rack_order.size() == 0) begin
+      fail("no R of eight reads within 400 cycles");
+      return;
+    end
+    line = sb.rack_order[sb.rack_order.size() - 1].line;
+    cpu_takes(line, 0);
+    foreach (u_cluster.rack_due[i])
+      u_cluster.rack_due[i] = cycle;
+    u_cluster.ack_delay_min = 0;
+    n = 0;
+    do begin
+      @(negedge clk);
+      n++;
+    end while (!(cpu_snp_valid === 1 && cpu_snp_ready === 1 && cpu_snp_addr == line) && n < 400);
+    cycles(3);
+    u_cluster.evict(line, 3);
+    wait_quiet(4000, "a snoop after COMP_ACK and an Evict of its line");
+    for (int i = 0; i < 8; i++)
+      u_cluster.drop(line_of(i % 4, 200 + i / 4, 1340));
+
+    if (u_monitor.fast_checked - checked != 3 || u_monitor.fast_exempt != exempt)
+      fail($sformatf("%0d of the 3 fast-path snoops behind waiting snoops were answered within the bound, %0d exempt for contention",
+                     u_monitor.fast_checked - checked, u_monitor.fast_exempt - exempt));
+  endtask
+
   // run: latency
 
   task automatic test_latency();
@@ -537,6 +625,7 @@ module bsa_tb;
     wait_quiet(20000, "the latency traffic to drain");
 
     buffer_rounds(16, 0, quiet_lines);
+    fast_behind_waiting_snoops();
 
     note($sformatf("fast-path snoops: %0d within the bound, %0d exempt for contention, %0d late, worst %0d cycles",
                    u_monitor.fast_checked, u_monitor.fast_exempt, u_monitor.fast_failed, u_monitor.fast_worst));
@@ -783,6 +872,104 @@ module bsa_tb;
     probe_set(bank, set, tag_base, prefill + 3);
   endtask
 
+  // the falling edge before the next AR or AW transfer of a line, or B of an ID
+  task automatic wait_address(bit write, line_t line, int limit = 400);
+    int n = 0;
+    do begin
+      @(negedge clk);
+      n++;
+    end while (!(write ? ace_awvalid === 1 && ace_awready === 1 && ace_awaddr[43:6] == line
+                       : ace_arvalid === 1 && ace_arready === 1 && ace_araddr[43:6] == line) && n < limit);
+    if (n >= limit)
+      fail($sformatf("no %s transfer of line %h within %0d cycles", write ? "AW" : "AR", line, limit));
+  endtask
+
+  task automatic wait_b_transfer(int id, int limit = 400);
+    int n = 0;
+    do begin
+      @(negedge clk);
+      n++;
+    end while (!(ace_bvalid === 1 && ace_bready === 1 && ace_bid == 6'(id)) && n < limit);
+    if (n >= limit)
+      fail($sformatf("no B of ID %0d within %0d cycles", id, limit));
+  endtask
+
+  // The cluster holds ACREADY low while the CPU snoop of a dirty line goes
+  // through the queue, the tag lookup and the snoop entry, and writes the
+  // line back offset cycles after the snoop. Its AW is taken before the CR
+  // response, so it crosses the AC snoop. The cluster hands the line over
+  // with a CR without data one cycle after the AC snoop, and the W beats
+  // come w_delay cycles after the AW, so the SNP_RESP must carry them.
+  task automatic cross_taken_writeback(int n, int offset, int w_delay, bit invalidating);
+    line_t line = cross_line(n);
+    int usual = u_cluster.hand_over_delay;
+    u_home.grant_e_pct = 100;
+    fill_line(line, AR_READ_UNIQUE, 1);
+    u_cluster.ac_ready_pct = 0;
+    u_cluster.hand_over_taken = 1;
+    u_cluster.hand_over_delay = 1;
+    @(posedge clk);
+    cpu_takes(line, invalidating);
+    cycles(offset);
+    u_cluster.write_back(line, 1, w_delay);
+    wait_address(1, line);
+    cycles(3);
+    u_cluster.ac_ready_pct = 100;
+    wait_quiet(4000, "a WriteBack taken ahead of the AC snoop of its line");
+    u_cluster.hand_over_taken = 0;
+    u_cluster.hand_over_delay = usual;
+  endtask
+
+  // A CleanUnique of a line in U is answered at once, while the cluster
+  // holds the line SharedClean after a silent move from UniqueClean. A CPU
+  // snoop of the line follows offset cycles after the AR, and RACK comes
+  // rack_delay cycles after the R, so the AC snoop must wait for the RACK.
+  task automatic cross_direct_clean_unique(int n, int offset, int rack_delay, bit invalidating);
+    line_t line = cross_line(n);
+    u_home.grant_e_pct = 100;
+    u_home.grant_m_pct = 0;
+    fill_line(line, AR_READ_UNIQUE, 0);
+    u_home.grant_m_pct = 30;
+    u_cluster.share_silently(line);
+    u_cluster.ack_delay_min = rack_delay;
+    @(posedge clk);
+    u_cluster.read(line, AR_CLEAN_UNIQUE, 2);
+    cycles(offset);
+    cpu_takes(line, invalidating);
+    wait_quiet(4000, "a snoop beside a CleanUnique answered at once");
+    u_cluster.ack_delay_min = 0;
+    u_cluster.drop(line);
+  endtask
+
+  // Two dirty lines are snooped with SNP_INVALID while the cluster holds
+  // ACREADY low, so the AC snoop of the second waits behind that of the
+  // first. The cluster writes the second line back offset cycles after its
+  // snoop, crossing an AC snoop that has not been presented, raises ACREADY
+  // after the B and sends WACK 40 cycles after it. The AC snoop of the
+  // second line must wait for the WACK.
+  task automatic cross_write_before_wack(int n, int offset, bit evict);
+    line_t first = cross_line(n);
+    line_t second = cross_line(n + 1);
+    u_home.grant_e_pct = 100;
+    fill_line(first, AR_READ_UNIQUE, 1);
+    fill_line(second, AR_READ_UNIQUE, !evict);
+    u_cluster.ac_ready_pct = 0;
+    u_cluster.wack_extra = 40;
+    @(posedge clk);
+    cpu_takes(first, 1);
+    cycles(4);
+    cpu_takes(second, 1);
+    cycles(offset);
+    if (evict)
+      u_cluster.evict(second, 1);
+    else
+      u_cluster.write_back(second, 1);
+    wait_b_transfer(1);
+    u_cluster.ac_ready_pct = 100;
+    wait_quiet(4000, "a write crossing an AC snoop that waits to be presented");
+    u_cluster.wack_extra = 0;
+  endtask
+
   task automatic test_crossing();
     int n = 0;
     quiet_knobs();
@@ -845,6 +1032,20 @@ module bsa_tb;
       back_to_back_fills(b, 150 + b, 6, 600);
     end
     note("crossing: one-set cases done");
+    n = 200;
+    for (int offset = 2; offset <= 8; offset++) begin
+      cross_direct_clean_unique(n++, offset, 1, 0);
+      cross_direct_clean_unique(n++, offset, 12, offset % 2);
+    end
+    for (int mode = 0; mode < 4; mode++) begin
+      cross_write_before_wack(n, mode / 2 ? 8 : 5, mode % 2);
+      n += 2;
+    end
+    // a WriteBack taken ahead of the snoop entry, as it is made, and after
+    for (int offset = 0; offset <= 5; offset++)
+      for (int mode = 0; mode < 6; mode++)
+        cross_taken_writeback(n++, offset, mode < 2 ? 0 : mode < 4 ? 2 : 8, mode % 2);
+    note("crossing: writes and snoops beside RACK and WACK done");
     end_checks(1, 1);
     require("snoop waits for WriteBack beats", 4);
     require("snoop cancels a sent WriteBack", 2);
@@ -928,6 +1129,10 @@ module bsa_tb;
     end
     victims_in_low_entries();
     retry_victim_low_entry();
+    for (int k = 0; k < 4; k++)
+      victim_write_before_wack(k, 216 + k, k % 2);
+    for (int k = 0; k < 18; k++)
+      victim_taken_writeback(k % 4, 220 + k, k / 3, k % 3 == 0 ? 0 : k % 3 == 1 ? 2 : 8);
     end_checks(1, 1);
     require("victim eviction", 64);
     require("victim write-back", 16);
@@ -1077,6 +1282,102 @@ module bsa_tb;
     probe_set(bank, set, 850, 11);
   endtask
 
+  // A full set whose only possible victim is the line of tag_base: the
+  // other seven ways hold reads whose completions the home agent keeps back
+  // until release_completions.
+  task automatic set_with_one_victim(int bank, int set, int tag_base, bit dirty);
+    longint seen;
+    if (sb.occupancy(set_key(line_of(bank, set, tag_base))) != 0)
+      fail($sformatf("bank %0d set %0d is not empty: %s (bench)", bank, set, sb.set_text(set_key(line_of(bank, set, 0)))));
+    u_home.grant_e_pct = 100;
+    fill_line(line_of(bank, set, tag_base), AR_READ_UNIQUE, dirty);
+    u_home.delay_min = 1500;
+    u_home.delay_max = 1500;
+    seen = u_home.n_req;
+    for (int t = 1; t < 8; t++)
+      u_cluster.read(line_of(bank, set, tag_base + t), AR_READ_SHARED, t);
+    for (int n = 0; n < 400 && u_home.n_req < seen + 7; n++)
+      @(posedge clk);
+    u_home.delay_min = 0;
+    u_home.delay_max = 0;
+  endtask
+
+  // whether a request of a line is sent within limit cycles
+  task automatic wait_request(int op, line_t line, int limit, output bit seen);
+    seen = 0;
+    for (int n = 0; n < limit && !seen; n++) begin
+      @(negedge clk);
+      seen = cpu_req_valid === 1 && cpu_req_ready === 1 && cpu_req_op == 2'(op) && cpu_req_addr == line;
+    end
+  endtask
+
+  function automatic void release_completions();
+    foreach (u_home.pending[i])
+      u_home.pending[i].eligible = cycle;
+  endfunction
+
+  // A read into a set whose only victim is a dirty line, and a WriteBack of
+  // that line offset cycles after the AR, while the cluster holds ACREADY
+  // low until three cycles after the AW. The AW is taken before the CR
+  // response, which hands the line over without data, so the eviction must
+  // send WRITEBACK with the W beats.
+  task automatic victim_taken_writeback(int bank, int set, int offset, int w_delay);
+    line_t victim = line_of(bank, set, 880);
+    int usual = u_cluster.hand_over_delay;
+    bit sent;
+    set_with_one_victim(bank, set, 880, 1);
+    u_cluster.ac_ready_pct = 0;
+    u_cluster.hand_over_taken = 1;
+    u_cluster.hand_over_delay = 1;
+    @(posedge clk);
+    u_cluster.read(line_of(bank, set, 888), AR_READ_SHARED, 0);
+    cycles(offset);
+    u_cluster.write_back(victim, 1, w_delay);
+    wait_address(1, victim);
+    cycles(3);
+    u_cluster.ac_ready_pct = 100;
+    wait_request(WRITEBACK, victim, 200, sent);
+    if (!sent)
+      fail($sformatf("no WRITEBACK of victim line %h, whose WriteBack was taken %0d cycles after the read with its W beats %0d cycles after the AW",
+                     victim, offset, w_delay));
+    release_completions();
+    wait_quiet(8000, "a victim eviction crossing a WriteBack taken ahead of it");
+    u_cluster.hand_over_taken = 0;
+    u_cluster.hand_over_delay = usual;
+    probe_set(bank, set, 880, 9);
+  endtask
+
+  // The AC snoop of a victim waits behind that of a CPU snoop while the
+  // cluster holds ACREADY low, and the cluster writes the victim back or
+  // evicts it, crossing an AC snoop that has not been presented. ACREADY
+  // rises after the B and WACK comes 40 cycles after it, so the victim's AC
+  // snoop must wait for the WACK.
+  task automatic victim_write_before_wack(int bank, int set, bit evict);
+    line_t victim = line_of(bank, set, 890);
+    line_t snooped = line_of((bank + 1) % 4, set, 899);
+    u_home.grant_e_pct = 100;
+    fill_line(snooped, AR_READ_UNIQUE, 1);
+    set_with_one_victim(bank, set, 890, !evict);
+    u_cluster.ac_ready_pct = 0;
+    u_cluster.wack_extra = 40;
+    @(posedge clk);
+    cpu_takes(snooped, 1);
+    cycles(4);
+    u_cluster.read(line_of(bank, set, 898), AR_READ_SHARED, 0);
+    cycles(12);
+    if (evict)
+      u_cluster.evict(victim, 1);
+    else
+      u_cluster.write_back(victim, 1);
+    wait_b_transfer(1);
+    u_cluster.ac_ready_pct = 100;
+    cycles(60);
+    release_completions();
+    wait_quiet(8000, "a victim eviction crossed before its AC snoop is presented");
+    u_cluster.wack_extra = 0;
+    probe_set(bank, set, 890, 9);
+  endtask
+
   // run: order
 
   task automatic test_order();
@@ -1115,7 +1416,176 @@ module bsa_tb;
     deepest_read();
     deepest_entries();
     held_b_responses();
+    writebacks_beside_held_reads(1, 1);
+    writebacks_beside_held_reads(6, 2);
+    victim_beside_held_reads();
+    read_behind_later_invalid(0);
+    three_sets_random(6000);
     end_checks(1, 1);
+  endtask
+
+  // The home agent holds every completion while 30 reads wait at the ACE
+  // port, which then takes no more AR. Dirty lines are written back and
+  // snooped with SNP_INVALID, and the cluster holds the CR response of each
+  // line that it writes back until that write's B. A write that crosses an
+  // AC snoop needs no entry, so every snoop must be answered while the
+  // completions are still held.
+  task automatic writebacks_beside_held_reads(int snooped, int written);
+    line_t lines[$];
+    home_txn snoops[$];
+    longint seen;
+    int hold_pct = u_cluster.hold_cr_pct;
+    int open = 0;
+    int n = 0;
+    u_home.grant_e_pct = 100;
+    for (int i = 0; i < snooped; i++) begin
+      lines.push_back(line_of(i % 4, 110 + i / 4, 1330));
+      u_cluster.read(lines[i], AR_READ_UNIQUE, i);
+    end
+    wait_quiet(4000, "the lines to be written back and snooped");
+    foreach (lines[i])
+      u_cluster.store(lines[i]);
+    u_home.delay_min = 20000;
+    u_home.delay_max = 20000;
+    seen = u_home.n_req;
+    for (int i = 0; i < 30; i++)
+      u_cluster.read(line_of(i % 4, 112 + i / 4, 1331), AR_READ_SHARED, i);
+    while (u_home.n_req < seen + sb.tb_entries - 8 && n < 400) begin
+      @(posedge clk);
+      n++;
+    end
+    cycles(20);
+    u_cluster.hold_cr_pct = 100;
+    for (int i = 0; i < written; i++)
+      u_cluster.write_back(lines[i], 40 + i);
+    cycles(30);
+    foreach (lines[i])
+      snoops.push_back(u_home.c_request(C_RD_UNIQUE, lines[i], 0, 1));
+    n = 0;
+    do begin
+      @(posedge clk);
+      n++;
+      open = 0;
+      foreach (snoops[i])
+        if (!snoops[i].done)
+          open++;
+    end while (open > 0 && n < 600);
+    if (open > 0)
+      fail($sformatf("%0d of %0d snoops beside %0d WriteBacks unanswered after %0d cycles while the home agent holds %0d completions",
+                     open, snooped, written, n, u_home.n_req - seen));
+    u_cluster.hold_cr_pct = hold_pct;
+    u_home.delay_min = 0;
+    u_home.delay_max = 0;
+    release_completions();
+    wait_quiet(8000, "the reads held beside the WriteBacks");
+    for (int i = 0; i < 30; i++)
+      u_cluster.drop(line_of(i % 4, 112 + i / 4, 1331));
+  endtask
+
+  // As above with the 24th read going into a full set of dirty lines. The
+  // cluster writes the victim back as its AC snoop arrives and holds the CR
+  // response until the B, so the eviction's WRITEBACK must leave while the
+  // completions are still held.
+  task automatic victim_beside_held_reads();
+    line_t victim = '1;
+    longint seen;
+    int hold_pct = u_cluster.hold_cr_pct;
+    int n = 0;
+    int last = sb.tb_entries - 9;
+    int set = 120;
+    bit sent;
+    while (set < 255 && sb.occupancy(set_key(line_of(3, set, 1335))) > 0)
+      set++;
+    fill_set(3, set, 8, 1335, 1);
+    u_home.delay_min = 20000;
+    u_home.delay_max = 20000;
+    seen = u_home.n_req;
+    for (int i = 0; i < last; i++)
+      u_cluster.read(line_of(i % 4, 112 + i / 4, 1331), AR_READ_SHARED, i);
+    while (u_home.n_req < seen + last && n < 400) begin
+      @(posedge clk);
+      n++;
+    end
+    cycles(20);
+    u_cluster.hold_cr_pct = 100;
+    u_cluster.read(line_of(3, set, 1343), AR_READ_SHARED, last);
+    for (int i = last + 1; i < 30; i++)
+      u_cluster.read(line_of(i % 4, 112 + i / 4, 1331), AR_READ_SHARED, i);
+    write_back_on_ac(victim, 0);
+    wait_request(WRITEBACK, victim, 600, sent);
+    if (!sent)
+      fail($sformatf("no WRITEBACK of victim line %h, written back as its AC snoop arrived, within 600 cycles while the home agent holds %0d completions",
+                     victim, u_home.n_req - seen));
+    u_cluster.hold_cr_pct = hold_pct;
+    u_home.delay_min = 0;
+    u_home.delay_max = 0;
+    release_completions();
+    wait_quiet(8000, "the reads held beside a victim's WriteBack");
+    for (int i = 0; i < 30; i++)
+      u_cluster.drop(line_of(i % 4, 112 + i / 4, 1331));
+    u_cluster.drop(line_of(3, set, 1343));
+    probe_set(3, set, 1335, 9);
+  endtask
+
+  // Deadlock of a read with a later SNP_INVALID of its set. A WriteBack of
+  // one line of a full set waits in the ACE port for its W beats, and the
+  // read of a ninth line of the set waits behind it at the head of the AR
+  // channel. A read of a line of another set, a snoop of that line, which
+  // waits for its AR in the port, and a SNP_INVALID of a line of the full
+  // set follow. The SNP_INVALID came after the read, so the read must not
+  // wait for it.
+  task automatic read_behind_later_invalid(int bank);
+    int set = 0;
+    line_t ninth;
+    line_t other;
+    while (set < 255 && sb.occupancy(set_key(line_of(bank, set, 1340))) > 0)
+      set++;
+    ninth = line_of(bank, set, 1348);
+    other = line_of((bank + 2) % 4, set, 1349);
+    fill_set(bank, set, 8, 1340, 1);
+    @(posedge clk);
+    u_cluster.write_back(line_of(bank, set, 1340), 1, 30);
+    cycles(2);
+    u_cluster.read(ninth, AR_READ_UNIQUE, 2);
+    cycles(6);
+    u_cluster.read(other, AR_READ_CLEAN, 3);
+    wait_address(0, other);
+    cpu_takes(other, 0);
+    cycles(1);
+    cpu_takes(line_of(bank, set, 1341), 1);
+    wait_quiet(4000, "a read and a later SNP_INVALID of its set");
+    u_cluster.drop(ninth);
+    u_cluster.drop(other);
+  endtask
+
+  // Random reads, upgrades, silent drops and CPU snoops on three sets of
+  // one bank, with victim evictions. The cluster makes no WriteBack or
+  // Evict, since a write of a line or set that a snoop or read passes meets
+  // the open bench errors of misses 8 and 9.
+  task automatic three_sets_random(int run_cycles);
+    int weights[4] = '{u_cluster.w_store, u_cluster.w_writeback, u_cluster.w_evict, u_cluster.keep_dirty_pct};
+    quiet_knobs();
+    make_pool(1, 3, 12, 5, 1360);
+    u_cluster.w_store = 0;
+    u_cluster.w_writeback = 0;
+    u_cluster.w_evict = 0;
+    u_cluster.keep_dirty_pct = 0;
+    u_cluster.rate_pct = 60;
+    u_cluster.max_out = 12;
+    u_cluster.ids = 8;
+    u_cluster.random_on = 1;
+    u_home.c_enable = 1;
+    u_home.c_rate_pct = 30;
+    u_home.probe_pct = 30;
+    u_home.grant_e_pct = 60;
+    u_home.grant_m_pct = 0;
+    cycles(run_cycles);
+    u_cluster.random_on = 0;
+    u_home.c_enable = 0;
+    wait_quiet(20000, "the traffic on three sets");
+    quiet_knobs();
+    {u_cluster.w_store, u_cluster.w_writeback, u_cluster.w_evict, u_cluster.keep_dirty_pct} =
+      {weights[0], weights[1], weights[2], weights[3]};
   endtask
 
   // Evicts pile up behind a held B channel and drain one B at a time. Each

@@ -138,6 +138,7 @@ module tb_cluster
   int wack_extra = 0;
   bit hand_over;
   int hand_over_delay = 24;
+  bit hand_over_taken;
   bit no_drop;
   bit auto_store;
   int auto_store_pct = 100;
@@ -368,6 +369,12 @@ module tb_cluster
       set_line(line, L_I);
   endfunction
 
+  // ACE lets a master move a line from UniqueClean to SharedClean silently
+  function automatic void share_silently(line_t line);
+    if (state_of(line) == L_UC)
+      cst[line] = L_SC;
+  endfunction
+
   // write back dirty lines and evict or drop clean ones
   function automatic void flush();
     line_t lines[$];
@@ -467,6 +474,13 @@ module tb_cluster
     // without data, hand_over_delay cycles after the AW
     if (may_hold && hand_over && write_pending(line) && !write_taken(line)) begin
       cr_q.push_back('{st inside {L_UD, L_UC} ? CR_WAS_UNIQUE : 0, line, '0, '0, 0, 1, snoop, 1});
+      n_held_cr++;
+      return;
+    end
+    // with hand_over_taken, a line whose WriteBack has already been taken is
+    // handed over too, hand_over_delay cycles after the AC snoop
+    if (may_hold && hand_over_taken && write_taken(line)) begin
+      cr_q.push_back('{0, line, '0, '0, cycle + hand_over_delay, 0, snoop, 0});
       n_held_cr++;
       return;
     end

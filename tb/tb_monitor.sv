@@ -512,6 +512,53 @@ module tb_monitor
     end
   endfunction
 
+  // ACE: no AC snoop of a line is presented between the R of a transaction
+  // to that line and its RACK, or between its B and its WACK. An AC snoop
+  // presented at the edge of the R or B counts, one at the edge of the RACK
+  // or WACK does not.
+  function automatic void ack_rule();
+    line_t line;
+    if (s.valid[CH_AC] !== 1 || (p.valid[CH_AC] === 1 && p.ready[CH_AC] !== 1))
+      return;
+    line = s.ac[AC_W-1 -: 38];
+    foreach (sb.rack_order[i])
+      if (sb.rack_order[i].line == line && !sb.rack_order[i].unsupported) begin
+        a_snoop_before_rack: assert (0)
+          else fail($sformatf("AC snoop %b of line %h presented after the R of its read (ID %0d) and before its RACK",
+                              s.ac[3:0], line, sb.rack_order[i].axi_id));
+      end
+    foreach (sb.wack_order[i])
+      if (sb.wack_order[i].line == line && !sb.wack_order[i].unsupported) begin
+        a_snoop_before_wack: assert (0)
+          else fail($sformatf("AC snoop %b of line %h presented after the B of its write (ID %0d) and before its WACK",
+                              s.ac[3:0], line, sb.wack_order[i].axi_id));
+      end
+  endfunction
+
+  // progress: while the scoreboard holds a transaction or the bench holds a
+  // valid input, some channel must transfer within stall_limit cycles
+  int stall_limit = 2000;
+  longint last_move = -1;
+  bit stalled;
+  initial void'($value$plusargs("stall_cycles=%d", stall_limit));
+
+  function automatic void progress();
+    bit moved = s.rack === 1 || s.wack === 1 || s.iso === 1 || p.rst_n !== 1;
+    bit waiting = !sb.idle() || |(s.valid & 12'b1100_0111_1100) === 1;
+    foreach (transfers[i])
+      if (hs(s, i))
+        moved = 1;
+    if (moved || !waiting || last_move < 0) begin
+      last_move = cycle;
+      return;
+    end
+    if (!stalled && cycle - last_move >= stall_limit) begin
+      stalled = 1;
+      fail($sformatf("no transfer on any channel for %0d cycles while transactions are open (valid %b ready %b)",
+                     stall_limit, s.valid, s.ready));
+    end
+  endfunction
+
   // a snoop taken at the release edge has already used the first cycle, and
   // its answer in the cpu_rsp port register holds ready low for one cycle
   function automatic bit answering_first_snoop();
@@ -557,6 +604,8 @@ module tb_monitor
       if (s.rst_n === 1) begin
         transfers_to_scoreboard();
         fast_bound();
+        ack_rule();
+        progress();
         foreach (transfers[i])
           if (hs(s, i))
             transfers[i]++;
