@@ -236,6 +236,7 @@ module bsa_acc
   logic                   ar_stuck;
   logic                   aw_stuck;
   logic                   ar_second_held;
+  logic                   ar_second_any;
   logic [LINE_BITS-1:0]   ar_second_line;
   logic                   aw_second_held;
   logic [LINE_BITS-1:0]   aw_second_line;
@@ -558,6 +559,7 @@ module bsa_acc
     .ar_held         (ar_held),
     .aw_held         (aw_held),
     .ar_second_held  (ar_second_held),
+    .ar_second_any   (ar_second_any),
     .ar_second_line  (ar_second_line),
     .aw_second_held  (aw_second_held),
     .aw_second_line  (aw_second_line),
@@ -1003,6 +1005,7 @@ module bsa_acc
     .ar_stuck            (ar_stuck),
     .aw_stuck            (aw_stuck),
     .ar_held             (ar_held),
+    .ar_second_any       (ar_second_any),
     .aw_held             (aw_held),
     .pending_addr        (pending_addr),
     .pending_invalid     (pending_invalid),

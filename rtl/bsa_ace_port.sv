@@ -143,6 +143,7 @@ module bsa_ace_port
   output logic                   ar_held,
   output logic                   aw_held,
   output logic                   ar_second_held,
+  output logic                   ar_second_any,
   output logic [LINE_BITS-1:0]   ar_second_line,
   output logic                   aw_second_held,
   output logic [LINE_BITS-1:0]   aw_second_line,
@@ -838,6 +839,7 @@ module bsa_ace_port
   // an entry accepted at the last edge came with a snoop accepted then,
   // which is ordered first
   assign ar_second_held = ar_count == 2'd2 && ar_last_supported && !ar_last_new;
+  assign ar_second_any = ar_count == 2'd2 && ar_last_supported;
   assign aw_second_held = aw_count == 2'd2 && aw_last_supported && !aw_last_new;
   assign aw_new_back = aw_last_new && aw_last_back;
   assign aw_second_back = aw_second_held && aw_last_back;

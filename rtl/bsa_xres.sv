@@ -47,6 +47,7 @@ module bsa_xres
   input  logic                                   aw_kind,
   input  logic [ACE_ID_BITS-1:0]                 aw_id,
   input  logic                                   ar_held,
+  input  logic                                   ar_second_any,
   input  logic                                   aw_held,
 
   // transient buffer
@@ -799,7 +800,8 @@ module bsa_xres
       ar_held_old <= 1'b0;
       aw_held_old <= 1'b0;
     end else begin
-      ar_held_old <= ar_held && !ar_take;
+      // the AR behind an issued head was taken before any snoop that arrives next
+      ar_held_old <= ar_held && (!ar_take || ar_second_any);
       aw_held_old <= aw_held && !aw_take;
     end
   end
