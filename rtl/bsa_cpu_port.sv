@@ -302,9 +302,16 @@ module bsa_cpu_port
     end
   end
 
-  // no partition request or response beat on its way or held here, so every credit is home
-  assign boundary_empty = ~home_req_valid & ~cpu_req_valid & ~home_rsp_valid & ~queue_any & ~acc_open
-                          & ~(rsp_valid & rsp_from_acc);
+  // no partition request or response beat on its way or held here, and no credit on its way
+  // back, so every credit is home. registered, since the partition's valids arrive late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      boundary_empty <= 1'b1;
+    end else begin
+      boundary_empty <= ~home_req_valid & ~cpu_req_valid & ~home_req_credit & ~home_rsp_valid & ~queue_any
+                        & ~acc_open & ~(rsp_valid & rsp_from_acc) & ~home_rsp_credit;
+    end
+  end
 
   a_forward_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !forward_take || !acc_hold);
   a_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
