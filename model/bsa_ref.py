@@ -45,8 +45,7 @@ def set_of(line):
 def ar_supported(snoop, length, size, burst, addr, lock, bar, domain):
     if snoop not in (READ_SHARED, READ_CLEAN, READ_NSD, READ_UNIQUE, CLEAN_UNIQUE_AR):
         return False
-    want_len = 0 if snoop == CLEAN_UNIQUE_AR else 1
-    return (length == want_len and size == 5 and burst in (1, 2) and addr & 63 == 0
+    return (length == 1 and size == 5 and burst in (1, 2) and addr & 63 == 0
             and lock == 0 and bar == 0 and domain in (1, 2))
 
 

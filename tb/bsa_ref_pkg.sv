@@ -243,6 +243,18 @@ package bsa_ref_pkg;
       account(line, was_held);
     endfunction
 
+    // a read may be looked up ahead of a WriteBack or Evict of its set accepted
+    // in the same or an earlier cycle, and then evicts a line, that write's
+    // line among them, although the write would have freed a way (order free)
+    function bit write_before_read(int key, line_t line);
+      foreach (writes[i])
+        if (set_key(writes[i].line) == key && !writes[i].req_sent && !writes[i].b_done)
+          foreach (reads[j])
+            if (set_key(reads[j].line) == key && reads[j].line != line && reads[j].born >= writes[i].born)
+              return 1;
+      return 0;
+    endfunction
+
     function int occupancy(int key);
       return held_count.exists(key) ? held_count[key] : 0;
     endfunction
@@ -378,7 +390,7 @@ package bsa_ref_pkg;
       tb_entry rd = new();
       bit ok;
       ok = snoop inside {AR_READ_SHARED, AR_READ_CLEAN, AR_READ_NSD, AR_READ_UNIQUE, AR_CLEAN_UNIQUE}
-           && len == (snoop == AR_CLEAN_UNIQUE ? 0 : 1) && size == 5 && burst inside {1, 2}
+           && len == 1 && size == 5 && burst inside {1, 2}
            && addr[5:0] == 0 && lock == 0 && bar == 0 && domain inside {1, 2};
       seq++;
       rd.kind = E_READ;
@@ -927,6 +939,8 @@ package bsa_ref_pkg;
               break;
             end
       end
+      else if (write_before_read(key, line))
+        count("victim chosen ahead of an older write of its set");
       else if (!stopping)
         fail($sformatf("eviction of line %h from bank %0d set %0d, which has a free way (%s)",
                        line, line[1:0], line[9:2], set_text(key)));

@@ -442,6 +442,9 @@ module bsa_tb;
     reg_read(REG_TAG_WAITING, waiting);
     cpu_gbps = real'(u_monitor.cpu_data_beats) * 32.0 / (real'(u_monitor.window_cycles) * period / 1ns);
     ace_gbps = real'(u_monitor.ace_data_beats) * 32.0 / (real'(u_monitor.window_cycles) * period / 1ns);
+    note($sformatf("reads, WriteBacks and snoops: %0.2f GB/s toward the home agent, %0.2f GB/s toward the cluster",
+                   cpu_gbps, ace_gbps));
+    writeback_phases(cpu_gbps, ace_gbps);
     $display("FIGURE cpu_fwd_gbps %0.2f", cpu_gbps);
     $display("FIGURE ace_fwd_gbps %0.2f", ace_gbps);
     if (waiting == 0) begin
@@ -453,6 +456,91 @@ module bsa_tb;
                    u_monitor.window_cycles, u_monitor.cpu_data_beats, u_monitor.ace_data_beats, accesses, waiting));
     u_cluster.auto_store = 0;
     end_checks();
+  endtask
+
+  // A WriteBack stream, then reads beside WriteBacks, of lines in all four
+  // banks. AW and W beats are always offered (the W beats ahead of their
+  // AW), the home agent sends COMP two cycles after each request and every
+  // ready is high. Each port must move a line every four cycles, 12.8 GB/s
+  // at 800 MHz, and the figures of the run are the worst phase.
+  task automatic writeback_phases(inout real cpu_gbps, inout real ace_gbps);
+    real target = 64.0 / (4.0 * period / 1ns);
+    real stream_cpu, stream_ace, mixed_cpu, mixed_ace;
+    writeback_stream(0, line_of(0, 0, 400), stream_cpu, stream_ace);
+    writeback_stream(1, line_of(0, 0, 420), mixed_cpu, mixed_ace);
+    note($sformatf("WriteBack stream: %0.2f GB/s toward the home agent", stream_cpu));
+    note($sformatf("reads and WriteBacks: %0.2f GB/s toward the home agent, %0.2f GB/s toward the cluster",
+                   mixed_cpu, mixed_ace));
+    if (stream_cpu < target)
+      fail($sformatf("WriteBack stream: %0.2f GB/s toward the home agent, below %0.1f GB/s", stream_cpu, target));
+    if (mixed_cpu < target || mixed_ace < target)
+      fail($sformatf("reads and WriteBacks: %0.2f GB/s toward the home agent and %0.2f GB/s toward the cluster, below %0.1f GB/s",
+                     mixed_cpu, mixed_ace, target));
+    if (stream_cpu < cpu_gbps)
+      cpu_gbps = stream_cpu;
+    if (mixed_cpu < cpu_gbps)
+      cpu_gbps = mixed_cpu;
+    if (mixed_ace < ace_gbps)
+      ace_gbps = mixed_ace;
+  endtask
+
+  task automatic writeback_stream(bit with_reads, line_t first, output real cpu_gbps, output real ace_gbps);
+    longint warm = 400;
+    longint window = 3000;
+    int stock = with_reads ? 200 : int'((warm + window) / 4) + 150;
+    line_t next_line = first;
+    int k = 0;
+    longint stop_at;
+    quiet_knobs();
+    u_home.grant_e_pct = 100;
+    u_home.grant_m_pct = 0;
+    u_cluster.auto_store = 1;
+    u_cluster.dirty.delete();
+
+    // dirty lines to write back
+    while (u_cluster.dirty.size() + u_cluster.rd_out.size() + u_cluster.ar_q.size() < stock) begin
+      @(posedge clk);
+      if (u_cluster.rd_out.size() + u_cluster.ar_q.size() < 24 && u_cluster.ar_q.size() < 2) begin
+        u_cluster.read(next_line, AR_READ_UNIQUE, k % 16);
+        next_line++;
+        k++;
+      end
+    end
+    wait_quiet(8000, "the dirty lines of a WriteBack stream");
+
+    // the stream
+    u_home.delay_min = 2;
+    u_home.delay_max = 2;
+    u_cluster.w_ahead = 1;
+    stop_at = cycle + warm + window + 20;
+    fork
+      begin
+        cycles(warm);
+        u_monitor.start_window();
+        cycles(window);
+        u_monitor.stop_window();
+      end
+      while (cycle < stop_at) begin
+        @(posedge clk);
+        if (with_reads && u_cluster.rd_out.size() + u_cluster.ar_q.size() < 24 && u_cluster.ar_q.size() < 2) begin
+          u_cluster.read(next_line, AR_READ_UNIQUE, k % 16);
+          next_line++;
+        end
+        if (u_cluster.dirty.size() > 0 && u_cluster.aw_q.size() < 2 && u_cluster.wr_out.size() < 16)
+          u_cluster.write_back(u_cluster.dirty.pop_front(), k % 16);
+        k++;
+      end
+    join
+    u_cluster.auto_store = 0;
+    wait_quiet(8000, "a WriteBack stream to drain");
+    u_cluster.w_ahead = 0;
+    u_home.delay_min = 0;
+    u_home.delay_max = 0;
+    cpu_gbps = real'(u_monitor.cpu_data_beats) * 32.0 / (real'(u_monitor.window_cycles) * period / 1ns);
+    ace_gbps = real'(u_monitor.ace_data_beats) * 32.0 / (real'(u_monitor.window_cycles) * period / 1ns);
+    while (u_cluster.dirty.size() > 0)
+      u_cluster.write_back(u_cluster.dirty.pop_front(), 0);
+    wait_quiet(8000, "the last dirty lines");
   endtask
 
   // fills and evicts of one bank beside a fast-path snoop
@@ -2055,7 +2143,251 @@ module bsa_tb;
     u_cluster.random_on = 1;
     u_home.c_enable = 1;
     cycles(3000);
+    stray_completions_after_reset();
+    bist_after_reset(0);
+    bist_after_reset(1);
+    register_read_across_reset();
+    answers_held_across_reset(3, 0);
+    answers_held_across_reset(4, 0);
     end_checks();
+  endtask
+
+  // rst_n may be asserted only with no transaction open
+  task automatic quiet_before_reset();
+    u_cluster.random_on = 0;
+    u_home.c_enable = 0;
+    wait_quiet(20000, "traffic before rst_n");
+    u_cluster.flush();
+    wait_quiet(20000, "the flush before rst_n");
+    u_cluster.forget();
+    u_home.forget_agent();
+  endtask
+
+  task automatic pulse_rst_n(int low_cycles);
+    pins_edge();
+    rst_n = 0;
+    cycles(low_cycles - 1);
+    pins_edge();
+    rst_n = 1;
+  endtask
+
+  // A completion of two beats for an entry that waits for none is one
+  // protocol error, in the first cycle after rst_n, during the tag clear
+  // and in normal operation alike.
+  task automatic stray_completions_after_reset();
+    bit [31:0] counted;
+    quiet_before_reset();
+    pins_edge();
+    rst_n = 0;
+    cycles(4);
+    u_home.inject_dat(DATA_E, 9);
+    pins_edge();
+    rst_n = 1;
+    cycles(40);
+    reg_expect(REG_PROTOCOL_ERRORS, 1, 32'hffff, " (a completion of two beats in the first cycle after rst_n)");
+    if (pwr_acc_idle !== 1)
+      fail("pwr_acc_idle is 0 before the tag clear after rst_n has ended (bench)");
+    reg_read(REG_PROTOCOL_ERRORS, counted);
+    u_home.inject_dat(DATA_S, 10);
+    cycles(20);
+    reg_expect(REG_PROTOCOL_ERRORS, counted + 1, 32'hffff, " (a completion of two beats during the tag clear)");
+    wait_until_ready();
+    reg_read(REG_PROTOCOL_ERRORS, counted);
+    u_home.inject_dat(DATA_E, 11);
+    cycles(20);
+    reg_expect(REG_PROTOCOL_ERRORS, counted + 1, 32'hffff, " (a completion of two beats in normal operation)");
+    reg_write(REG_PROTOCOL_ERRORS, 0);
+    sb.protocol_errors = 0;
+  endtask
+
+  // BIST_START 20 cycles after rst_n, while the tags clear, or just before
+  // that clear ends. The tags are cleared again after the BIST, so
+  // pwr_acc_idle stays 1 until READY, and an AR that the cluster offers all
+  // along waits for it.
+  task automatic bist_after_reset(bit at_clear_end);
+    line_t line = line_of(2, 91, 32 + at_clear_end);
+    longint released;
+    longint request_at = -1;
+    longint accepted = -1;
+    longint seen;
+    bit watched = 0;
+    bit [31:0] value;
+    int n = 0;
+    quiet_before_reset();
+    pulse_rst_n(4);
+    released = cycle;
+    seen = u_monitor.transfers[CH_AR];
+    u_cluster.read(line, AR_READ_SHARED, 3);
+    fork
+      begin
+        while (accepted < 0 && cycle - released < 20000) begin
+          @(posedge clk);
+          if (u_monitor.transfers[CH_AR] != seen)
+            accepted = cycle;
+        end
+        watched = 1;
+      end
+      begin
+        while (cfg_req !== 1)
+          @(posedge clk);
+        request_at = cycle - released;
+      end
+    join_none
+    // cfg_req rises 16 to 23 cycles after this wait
+    while (cycle - released < (at_clear_end ? 224 : 0))
+      @(posedge cfg_clk);
+    u_monitor.side_held = 1;
+    reg_write(REG_CONTROL, 32'h5);
+    note($sformatf("BIST_START requested %0d cycles after rst_n", request_at));
+    do begin
+      reg_read(REG_STATUS, value);
+      n++;
+    end while (!value[ST_BIST_DONE] && n < 400);
+    if (!value[ST_BIST_DONE])
+      fail($sformatf("BIST_START %0d cycles after rst_n was not taken (STATUS %h, bench)", request_at, value));
+    else if (!value[ST_BIST_PASS])
+      fail($sformatf("BIST_PASS is 0 after a BIST started %0d cycles after rst_n (STATUS %h)", request_at, value));
+    wait_until_ready();
+    u_monitor.side_held = 0;
+    wait_quiet(4000, "the read offered during a BIST after rst_n");
+    while (!watched)
+      @(posedge clk);
+    if (accepted < 0)
+      fail("the ACE port takes no AR after a BIST that followed rst_n");
+    else if (accepted < u_monitor.last_idle_fall - 2)
+      fail($sformatf("AR accepted %0d cycles before pwr_acc_idle fell after the tag clear that follows the BIST",
+                     u_monitor.last_idle_fall - accepted));
+    u_cluster.drop(line);
+    u_cluster.random_on = 1;
+    u_home.c_enable = 1;
+    cycles(1000);
+  endtask
+
+  // rst_n held low for two cycles during a register read of ID, 12 to 27
+  // cycles after cfg_req rose, which covers two cfg_clk periods around the
+  // acknowledge. The read returns the ID, and cfg_rdata holds it while
+  // cfg_ack is high.
+  task automatic register_read_across_reset();
+    bit [31:0] value;
+    quiet_before_reset();
+    for (int offset = 12; offset < 28; offset++) begin
+      int seen = errors;
+      fork
+        u_cfg.access(0, REG_ID, '0, value, 400);
+        begin
+          while (cfg_req !== 1)
+            @(posedge clk);
+          cycles(offset - 1);
+          pulse_rst_n(2);
+        end
+      join
+      if (value !== ID_VALUE)
+        fail($sformatf("register read of ID with rst_n low %0d cycles after cfg_req rose returns %h", offset, value));
+      wait_until_ready();
+      if (errors != seen)
+        note($sformatf("the errors above came with rst_n low %0d cycles after cfg_req rose", offset));
+    end
+    u_cluster.random_on = 1;
+    u_home.c_enable = 1;
+    cycles(1000);
+  endtask
+
+  // Snoop answers wait in the CPU port with cpu_rsp_ready low while the
+  // accelerator side stops and pwr_acc_rst_n is asserted for three cycles,
+  // or across a power cycle. The partition must not lose the credits of
+  // those answers: eight later snoops, sent while cpu_rsp_ready is low
+  // again, must all be answered. Lines that the cluster dropped silently
+  // keep the partition busy with its flush eviction while the snoops come.
+  task automatic answers_held_across_reset(int held, bit power_cycle);
+    home_txn early[$];
+    home_txn later[$];
+    longint snoops_before;
+    int tag = 1300 + held + 4 * power_cycle;
+    int lines;
+    int n = 0;
+    int unanswered = 0;
+    u_cluster.random_on = 0;
+    u_home.c_enable = 0;
+    wait_quiet(20000, "traffic before the stop");
+    u_cluster.flush();
+    wait_quiet(20000, "the flush before the stop");
+    u_home.grant_e_pct = 50;
+    for (int i = 0; i < 8; i++)
+      u_cluster.read(line_of(i % 4, 60 + i, tag), AR_READ_SHARED, i);
+    wait_quiet(4000, "the lines to drop");
+    for (int i = 0; i < 8; i++)
+      u_cluster.drop(line_of(i % 4, 60 + i, tag));
+
+    u_home.rsp_ready_pct = 0;
+    snoops_before = u_monitor.transfers[CH_SNP];
+    lines = sb.valid_lines();
+    pins_edge();
+    pwr_acc_stop = 1;
+    for (int i = 0; i < held; i++)
+      early.push_back(u_home.c_request(C_RD_SHARED, line_of(i % 4, 70 + i, tag), 3 * i, 1));
+    // the flush eviction, and then pwr_acc_idle if it does not wait for the answers
+    while (sb.valid_lines() > 0 && n < 20000 + lines * 40) begin
+      @(posedge clk);
+      n++;
+    end
+    n = 0;
+    while (pwr_acc_idle !== 1 && n < 200) begin
+      @(posedge clk);
+      n++;
+    end
+    note($sformatf("pwr_acc_idle %0d after the flush eviction of %0d lines, with %0d snoop answers waiting at cpu_rsp",
+                   pwr_acc_idle, lines, u_monitor.transfers[CH_SNP] - snoops_before));
+    // isolation only once the side is idle
+    if (power_cycle && pwr_acc_idle !== 1) begin
+      u_home.rsp_ready_pct = 100;
+      wait_idle_pin(1, 2000, "after the held answers left");
+    end
+    if (power_cycle) begin
+      pins_edge();
+      pwr_iso_en = 1;
+      cycles(3);
+    end
+    pins_edge();
+    pwr_acc_rst_n = 0;
+    if (power_cycle) begin
+      cycles(8);
+      pins_edge();
+      pwr_iso_en = 0;
+      cycles(4);
+    end else
+      cycles(2);
+    pins_edge();
+    pwr_acc_rst_n = 1;
+    u_home.rsp_ready_pct = 100;
+    cycles(2);
+    pins_edge();
+    pwr_acc_stop = 0;
+    wait_idle_pin(0, 2000, "after pwr_acc_stop fell behind held snoop answers");
+    wait_until_ready();
+
+    u_home.rsp_ready_pct = 0;
+    for (int i = 0; i < 8; i++)
+      later.push_back(u_home.c_request(C_RD_SHARED, line_of(i % 4, 80 + i, tag), 0, 1));
+    cycles(100);
+    u_home.rsp_ready_pct = 100;
+    cycles(2000);
+    foreach (early[i])
+      if (!early[i].done)
+        unanswered++;
+    if (unanswered > 0)
+      fail($sformatf("%0d of the %0d snoops whose answers waited at cpu_rsp have no SNP_RESP", unanswered, held));
+    unanswered = 0;
+    foreach (later[i])
+      if (!later[i].done)
+        unanswered++;
+    if (unanswered > 0)
+      fail($sformatf("%0d of the 8 snoops after the partition reset have no SNP_RESP 2000 cycles later", unanswered));
+    wait_quiet(4000, "the snoops after held answers");
+    reg_write(REG_STATUS, 0);
+    u_monitor.ignored_reset = 0;
+    u_cluster.random_on = 1;
+    u_home.c_enable = 1;
+    cycles(1000);
   endtask
 
   // run: power
@@ -2231,6 +2563,7 @@ module bsa_tb;
     // traffic again
     u_cluster.random_on = 1;
     cycles(4000);
+    answers_held_across_reset(4, 1);
     end_checks();
     require("flush eviction");
   endtask
@@ -2360,7 +2693,7 @@ module bsa_tb;
     u_cluster.raw_ar(4, {line_of(2, 41, 79), 6'd0}, AR_READ_SHARED, 1, 5, 1, 0, 1);
     u_cluster.raw_ar(4, {line_of(3, 41, 79), 6'd0}, AR_READ_SHARED, 1, 5, 1, 0, 0, 0);
     u_cluster.raw_ar(5, {line_of(0, 42, 79), 6'd0}, AR_READ_CLEAN, 1, 5, 1, 0, 0, 3);
-    u_cluster.raw_ar(5, {line_of(1, 42, 79), 6'd0}, AR_CLEAN_UNIQUE, 1);
+    u_cluster.raw_ar(5, {line_of(1, 42, 79), 6'd0}, AR_CLEAN_UNIQUE, 0);
     u_cluster.raw_aw(1, {line_of(2, 42, 79), 6'd0}, 3'b000, 1, 2);
     u_cluster.raw_aw(1, {line_of(3, 42, 79), 6'd0}, AW_WRITEBACK, 3, 4);
     u_cluster.raw_aw(2, {line_of(0, 43, 79), 6'd0}, AW_EVICT, 1, 0, '0, '0, '1, 0, 5, 1, 0, 0, 3);
@@ -2394,7 +2727,84 @@ module bsa_tb;
       fail("bench: the line of a refused WriteBack left state U in the scoreboard");
     cpu_takes(line, 1);
     wait_quiet(2000, "the snoop of the refused WriteBack's line");
+    clean_unique_line_length();
+    cr_error_with_data();
     end_checks();
+  endtask
+
+  // A CleanUnique carries the line's length (ARLEN 1, ARSIZE 5) although no
+  // data moves, and upgrades a shared line with one R beat. Without that
+  // length it is refused.
+  task automatic clean_unique_line_length();
+    line_t line = line_of(3, 36, 78);
+    line_t short_line = line_of(0, 36, 78);
+    longint requests;
+    u_home.grant_e_pct = 0;
+    fill_line(line, AR_READ_SHARED, 0);
+    fill_line(short_line, AR_READ_SHARED, 0);
+    requests = u_home.n_req;
+    u_cluster.raw_ar(4, {line, 6'd0}, AR_CLEAN_UNIQUE, 1, 5, 1, 0, 0, 1);
+    wait_quiet(2000, "a CleanUnique with ARLEN 1");
+    if (u_cluster.state_of(line) != L_UC || sb.state(line) != ST_U || u_home.n_req != requests + 1)
+      fail($sformatf("CleanUnique with ARLEN 1 of line %h in S: cluster state %0d, shadow state %0d, %0d requests",
+                     line, u_cluster.state_of(line), sb.state(line), u_home.n_req - requests));
+    else begin
+      u_cluster.store(line);
+      u_cluster.write_back(line, 4);
+      wait_quiet(2000, "the WriteBack after a CleanUnique");
+    end
+    requests = u_home.n_req;
+    u_cluster.raw_ar(4, {short_line, 6'd0}, AR_CLEAN_UNIQUE, 0, 5, 1, 0, 0, 1);
+    wait_quiet(2000, "a CleanUnique with ARLEN 0");
+    if (u_cluster.state_of(short_line) != L_SC || sb.state(short_line) != ST_S || u_home.n_req != requests)
+      fail($sformatf("CleanUnique with ARLEN 0 of line %h in S: cluster state %0d, shadow state %0d, %0d requests",
+                     short_line, u_cluster.state_of(short_line), sb.state(short_line), u_home.n_req - requests));
+    u_cluster.drop(short_line);
+    u_home.grant_e_pct = 100;
+  endtask
+
+  // An AC answer with Error and DataTransfer (10011) to a CleanInvalid of a
+  // UniqueClean line, four cycles after the AC snoop. Its two CD beats must
+  // be taken and dropped, the snoop answered without data and the error
+  // counted once. A snoop with data behind it must not wait.
+  task automatic cr_error_with_data();
+    line_t line = line_of(2, 35, 78);
+    line_t dirty_line = line_of(3, 35, 78);
+    bit [31:0] counted;
+    longint cr_seen;
+    longint cd_seen;
+    int n = 0;
+    int grant_m = u_home.grant_m_pct;
+    u_home.grant_e_pct = 100;
+    u_home.grant_m_pct = 0;
+    fill_line(line, AR_READ_UNIQUE, 0);
+    fill_line(dirty_line, AR_READ_UNIQUE, 1);
+    u_home.grant_m_pct = grant_m;
+    reg_read(REG_PROTOCOL_ERRORS, counted);
+    u_cluster.cr_delay_min = 4;
+    u_cluster.cr_delay_max = 4;
+    u_cluster.cr_error_data_next = 1;
+    cr_seen = u_monitor.transfers[CH_CR];
+    cd_seen = u_monitor.transfers[CH_CD];
+    cpu_takes(line, 1);
+    while (u_monitor.transfers[CH_CR] == cr_seen && n < 200) begin
+      @(posedge clk);
+      n++;
+    end
+    n = 0;
+    while (u_monitor.transfers[CH_CD] < cd_seen + 2 && n < 50) begin
+      @(posedge clk);
+      n++;
+    end
+    if (u_monitor.transfers[CH_CD] < cd_seen + 2)
+      fail($sformatf("%0d of the 2 CD beats of a CR response 10011 taken within 50 cycles of the CR (ace_cdready %b)",
+                     u_monitor.transfers[CH_CD] - cd_seen, ace_cdready));
+    wait_quiet(2000, "the snoop answered after a CR with Error and DataTransfer");
+    u_cluster.cr_delay_min = 0;
+    u_cluster.cr_delay_max = 0;
+    cpu_takes(dirty_line, 1);
+    wait_quiet(2000, "a snoop with data after a CR with Error and DataTransfer");
+    reg_expect(REG_PROTOCOL_ERRORS, counted + 1, 32'hffff, " (one more after a CR response 10011)");
   endtask
 
   // every ACE ID has six WriteBacks and a read outstanding, with B held back

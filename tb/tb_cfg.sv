@@ -46,6 +46,21 @@ module tb_cfg
     if (rst_seen && rst_low_before && cfg_rst_n === 0 && cfg_ack !== 0)
       fail("cfg_ack is not 0 while cfg_rst_n is low");
 
+  // read data holds while cfg_ack is high, and cfg_ack rises only while
+  // cfg_req is high
+  logic ack_before;
+  logic [31:0] rdata_before;
+  always @(negedge cfg_clk) begin
+    if (rst_seen && cfg_rst_n === 1 && ack_before === 1 && cfg_ack === 1 && cfg_we === 0
+        && cfg_rdata !== rdata_before)
+      fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack is high (register %0d)", rdata_before,
+                     cfg_rdata, cfg_addr));
+    if (rst_seen && cfg_rst_n === 1 && ack_before === 0 && cfg_ack === 1 && cfg_req !== 1)
+      fail($sformatf("cfg_ack rose while cfg_req is low (register %0d)", cfg_addr));
+    ack_before <= cfg_ack;
+    rdata_before <= cfg_rdata;
+  end
+
   task automatic access(input bit we, input int num, input bit [31:0] wdata, output bit [31:0] rdata,
                         input int wait_limit = 0);
     int n;

@@ -83,6 +83,7 @@ module tb_cluster
     beat_t d1;
     bit [31:0] strb1;
     int w_delay;
+    bit w_queued;
   } aw_t;
 
   typedef struct {
@@ -147,6 +148,8 @@ module tb_cluster
   bit random_on;
   bit junk;
   int cr_error_next;
+  int cr_error_data_next;
+  bit w_ahead;
   line_t pool[$];
 
   // cache
@@ -332,14 +335,23 @@ module tb_cluster
 
   function automatic void read(line_t line, int snoop, int id);
     busy[line] = 1;
-    raw_ar(id, {line, 6'd0}, snoop, snoop == AR_CLEAN_UNIQUE ? 0 : 1, 5, chance(30) ? 2 : 1, 0, 0,
-           chance(30) ? 2 : 1);
+    raw_ar(id, {line, 6'd0}, snoop, 1, 5, chance(30) ? 2 : 1, 0, 0, chance(30) ? 2 : 1);
   endfunction
 
   function automatic void raw_aw(int id, bit [43:0] addr, int snoop, int len, int wbeats, beat_t d0 = '0,
                                  beat_t d1 = '0, bit [31:0] strb1 = '1, int w_delay = 0, int size = 5,
                                  int burst = 1, int lock = 0, int bar = 0, int domain = 1);
-    aw_q.push_back('{'{id, addr, snoop, len, size, burst, lock, bar, domain}, wbeats, d0, d1, strb1, w_delay});
+    aw_q.push_back('{'{id, addr, snoop, len, size, burst, lock, bar, domain}, wbeats, d0, d1, strb1, w_delay,
+                     w_ahead});
+    // w_ahead offers the W beats at once, ahead of their AW
+    if (w_ahead)
+      push_w(aw_q[$]);
+  endfunction
+
+  function automatic void push_w(aw_t a);
+    for (int i = 0; i < a.wbeats; i++)
+      w_q.push_back('{i == 0 ? a.d0 : i == 1 ? a.d1 : beat_t'(i), i == a.wbeats - 1 ? a.strb1 : '1,
+                      i == a.wbeats - 1, cycle + a.w_delay});
   endfunction
 
   function automatic void write_back(line_t line, int id, int w_delay = 0, bit bad_strobe = 0);
@@ -489,7 +501,13 @@ module tb_cluster
       n_held_cr++;
       return;
     end
-    if (cr_error_next > 0) begin
+    // an error with DataTransfer still sends its two CD beats
+    if (cr_error_data_next > 0) begin
+      cr_error_data_next--;
+      resp = CR_DATA | CR_ERROR | (st inside {L_UD, L_UC} ? CR_WAS_UNIQUE : 0);
+      if (snoop == AC_CLEAN_INVALID)
+        set_line(line, L_I);
+    end else if (cr_error_next > 0) begin
       cr_error_next--;
       resp = CR_ERROR;
     end else if (snoop == AC_READ_SHARED) begin
@@ -675,7 +693,7 @@ module tb_cluster
     if (s_arvalid === 1 && s_arready === 1) begin
       ax_t a = ar_q.pop_front();
       bit ok = a.snoop inside {AR_READ_SHARED, AR_READ_CLEAN, AR_READ_NSD, AR_READ_UNIQUE, AR_CLEAN_UNIQUE}
-               && a.len == (a.snoop == AR_CLEAN_UNIQUE ? 0 : 1) && a.size == 5 && a.burst inside {1, 2}
+               && a.len == 1 && a.size == 5 && a.burst inside {1, 2}
                && a.addr[5:0] == 0 && a.lock == 0 && a.bar == 0 && a.domain inside {1, 2};
       rd_out.push_back('{a.id, line_t'(a.addr[43:6]), a.snoop, !ok, a.len + 1});
       ar_driving = 0;
@@ -690,9 +708,8 @@ module tb_cluster
       // the line keeps answering snoops until B, since the agent may have
       // ordered a snoop ahead of this write
       wr_out.push_back('{a.ax.id, line, ok ? a.ax.snoop : -1, !ok, a.wbeats});
-      for (int i = 0; i < a.wbeats; i++)
-        w_q.push_back('{i == 0 ? a.d0 : i == 1 ? a.d1 : beat_t'(i), i == a.wbeats - 1 ? a.strb1 : '1,
-                        i == a.wbeats - 1, cycle + a.w_delay});
+      if (!a.w_queued)
+        push_w(a);
       aw_driving = 0;
       n_aw++;
       if (ok)

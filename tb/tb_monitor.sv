@@ -231,8 +231,12 @@ module tb_monitor
     window_cycles = cycle - window_start;
   endfunction
 
+  // a test sets side_held while it keeps the accelerator side down on
+  // purpose, with a BIST started while the tags clear after a reset
+  bit side_held;
+
   function automatic bit acc_up();
-    return acc_up_since >= 0 && cycle - acc_up_since > 300;
+    return !side_held && acc_up_since >= 0 && cycle - acc_up_since > 300;
   endfunction
 
   // output channel rules
@@ -536,14 +540,15 @@ module tb_monitor
   endfunction
 
   // progress: while the scoreboard holds a transaction or the bench holds a
-  // valid input, some channel must transfer within stall_limit cycles
+  // valid input, some channel must transfer within stall_limit cycles. the
+  // accelerator side waits by design while pwr_acc_idle is 1 (bist, clear)
   int stall_limit = 2000;
   longint last_move = -1;
   bit stalled;
   initial void'($value$plusargs("stall_cycles=%d", stall_limit));
 
   function automatic void progress();
-    bit moved = s.rack === 1 || s.wack === 1 || s.iso === 1 || p.rst_n !== 1;
+    bit moved = s.rack === 1 || s.wack === 1 || s.iso === 1 || s.idle === 1 || p.rst_n !== 1;
     bit waiting = !sb.idle() || |(s.valid & 12'b1100_0111_1100) === 1;
     foreach (transfers[i])
       if (hs(s, i))
@@ -564,6 +569,28 @@ module tb_monitor
   function automatic bit answering_first_snoop();
     return hs(p, CH_SNP) && s.valid[CH_RSP] === 1 && s.rsp[RSP_W-1 -: 2] == SNP_RESP
            && s.rsp[RSP_W-3 -: 8] == p.snp[7:0];
+  endfunction
+
+  // pwr_acc_idle that has fallen with pwr_acc_stop and pwr_iso_en low stays
+  // low until one of them rises or a reset acts, since it rises only in
+  // power-down or after a reset (a BIST can start only while it is 1)
+  longint idle_fell = -1;
+  longint last_idle_fall = -1;
+
+  function automatic void idle_stays_low();
+    if (s.rst_n === 1 && p.rst_n === 1 && p.idle === 1 && s.idle === 0)
+      last_idle_fall = cycle;
+    if (s.rst_n !== 1 || s.stop !== 0 || s.iso !== 0 || s.acc_rst_n !== 1) begin
+      idle_fell = -1;
+      return;
+    end
+    if (p.rst_n === 1 && p.idle === 1 && s.idle === 0)
+      idle_fell = cycle;
+    else if (idle_fell >= 0 && s.idle === 1) begin
+      fail($sformatf("pwr_acc_idle rose again %0d cycles after it fell, with pwr_acc_stop and pwr_iso_en low and no reset",
+                     cycle - idle_fell));
+      idle_fell = -1;
+    end
   endfunction
 
   // one cycle, at the clock edge
@@ -644,6 +671,8 @@ module tb_monitor
         stop_since = cycle;
     end else
       stop_since = -1;
+    if (armed)
+      idle_stays_low();
     sb.stopping = s.stop === 1;
     p = s;
   endfunction

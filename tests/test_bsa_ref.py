@@ -220,9 +220,9 @@ def test_snoop_crossing_clean_unique(snoop_first):
     fill(ref, 0x46, kind=m.DATA_S, ace=m.READ_SHARED)
     if snoop_first:
         ref.snoop(m.SNP_INVALID, 0x46, 3)
-        ref.ar(1, addr(0x46), m.CLEAN_UNIQUE_AR, length=0)
+        ref.ar(1, addr(0x46), m.CLEAN_UNIQUE_AR)
     else:
-        ref.ar(1, addr(0x46), m.CLEAN_UNIQUE_AR, length=0)
+        ref.ar(1, addr(0x46), m.CLEAN_UNIQUE_AR)
         ref.req(m.CLEAN_UNIQUE, 0x46, 2)
         ref.snoop(m.SNP_INVALID, 0x46, 3)
     ref.ac(addr(0x46), m.AC_CLEAN_INVALID)
@@ -244,7 +244,7 @@ def test_snoop_crossing_clean_unique(snoop_first):
 def test_clean_unique_in_unique_state_answers_at_once():
     ref = m.BsaRef()
     fill(ref, 0x47)
-    ref.ar(1, addr(0x47), m.CLEAN_UNIQUE_AR, length=0)
+    ref.ar(1, addr(0x47), m.CLEAN_UNIQUE_AR)
     ref.r(1, 0, m.OKAY, 1)
     ref.rack()
     assert ref.state(0x47) == 'U'
@@ -286,11 +286,50 @@ def test_snoop_crossing_read_both_home_orders(home_serves_read_first):
     assert ref.idle()
 
 
+def test_clean_unique_of_shared_line_takes_the_line_length():
+    ref = m.BsaRef()
+    fill(ref, 0x4a, kind=m.DATA_S, ace=m.READ_SHARED)
+    ref.ar(1, addr(0x4a), m.CLEAN_UNIQUE_AR, length=1)
+    ref.req(m.CLEAN_UNIQUE, 0x4a, 2)
+    ref.dat(m.COMP, 2)
+    ref.r(1, 0, m.OKAY, 1)
+    ref.rack()
+    ref.rsp(m.COMP_ACK, 2, 0, 0)
+    assert ref.state(0x4a) == 'U'
+    assert ref.idle()
+
+
+def test_clean_unique_without_the_line_length_is_refused():
+    ref = m.BsaRef()
+    fill(ref, 0x4c, kind=m.DATA_S, ace=m.READ_SHARED)
+    ref.ar(1, addr(0x4c), m.CLEAN_UNIQUE_AR, length=0)
+    with pytest.raises(m.Mismatch):
+        ref.req(m.CLEAN_UNIQUE, 0x4c, 2)
+    ref.r(1, 0, m.SLVERR, 1)
+    ref.rack()
+    assert ref.state(0x4c) == 'S'
+    assert ref.idle()
+
+
+def test_cr_error_with_data_takes_and_drops_the_beats():
+    ref = m.BsaRef()
+    fill(ref, 0x4d)
+    ref.snoop(m.SNP_INVALID, 0x4d, 1)
+    ref.ac(addr(0x4d), m.AC_CLEAN_INVALID)
+    ref.cr(m.CR_DATA | m.CR_ERROR | m.CR_WAS_UNIQUE)
+    ref.cd(1, 0)
+    ref.cd(2, 1)
+    ref.rsp(m.SNP_RESP, 1, 0, 0)
+    assert ref.protocol_errors == 1
+    assert ref.state(0x4d) == 'I'
+    assert ref.idle()
+
+
 def test_read_behind_snoop_sees_its_result():
     ref = m.BsaRef()
     fill(ref, 0x49)
     ref.snoop(m.SNP_SHARED, 0x49, 3)
-    ref.ar(1, addr(0x49), m.CLEAN_UNIQUE_AR, length=0)
+    ref.ar(1, addr(0x49), m.CLEAN_UNIQUE_AR)
     ref.ac(addr(0x49), m.AC_READ_SHARED)
     ref.cr(m.CR_IS_SHARED)
     ref.rsp(m.SNP_RESP, 3, 0, 1)
