@@ -214,8 +214,8 @@ The agent serves full-line coherent transactions. An AR transfer is
 supported when ``ace_arsnoop`` is one of the five read types above,
 ``ace_arlen`` = 1, ``ace_arsize`` = 5, ``ace_arburst`` is INCR (01) or WRAP
 (10), ``ace_araddr[5:0]`` = 0, ``ace_arlock`` = 0, ``ace_arbar`` = 0 and
-``ace_ardomain`` is inner (01) or outer (10) shareable. CleanUnique carries
-``ace_arlen`` = 0 instead of 1. An AW transfer is supported when
+``ace_ardomain`` is inner (01) or outer (10) shareable. A CleanUnique moves
+no data and is answered with one R transfer. An AW transfer is supported when
 ``ace_awsnoop`` is WriteBack or Evict, with the same rules on length, size,
 burst, alignment, lock, barrier and domain; WriteBack has two W beats and
 Evict none (``ace_awlen`` = 1 for both).
@@ -277,7 +277,9 @@ the line's way, so the home agent must accept a request for a line from a
 holder. A CleanUnique is an exception: in state U it is answered at once
 with one OKAY beat, and in state I (the line was invalidated before it
 arrived) with one OKAY beat and no request, the line staying in I, so that
-the cluster reads the line again.
+the cluster reads the line again. A snoop of the line that arrives after
+such a CleanUnique has been looked up waits until its RACK, so that any AC
+snoop of the line follows RACK.
 
 A completion kind that the table does not list for the request (DATA_M for
 RD_SHARED, a data completion for CLEAN_UNIQUE, COMP for a read, any
@@ -353,13 +355,16 @@ edge 6). Contention is any of these:
   cycle and has not yet looked up, since the snoop may be looked up after it
 * a victim eviction of the snoop's line started by a read that the ACE port
   accepted in an earlier cycle
+* a CleanUnique of the snoop's line answered at once whose RACK has not
+  been taken
 
 Tag SRAM accesses of other operations are not contention.
 
 An AC snoop's response data, when ``ace_crresp`` shows
 DataTransfer, arrives on CD and is sent as the two data beats of SNP_RESP.
 A CR response with Error set is counted in PROTOCOL_ERRORS and treated as
-a response without data.
+a response without data. When it also has DataTransfer, its two CD beats
+are taken and dropped.
 
 The home agent answers COMP to a WRITEBACK that it no longer records for
 the agent, and then accepts WB_DATA without data.
@@ -455,7 +460,10 @@ line in I and is answered with B OKAY without a request, since the snoop
 has already passed its data to the home agent.
 
 An AW crosses an AC snoop when its transfer comes before the CR response,
-or in the same cycle. The W beats of such a WriteBack may follow the CR
+or in the same cycle, also when it was accepted before the snoop or the
+victim eviction was looked up. When an AW crosses an AC snoop that has not
+yet been presented on AC, its B is sent at once and the AC snoop is
+presented only after the write's WACK. The W beats of such a WriteBack may follow the CR
 response. When that response carries no data, the SNP_RESP of the CPU
 snoop, or the WRITEBACK of the victim eviction, waits for them.
 
@@ -487,9 +495,12 @@ TB_ENTRIES); four of them are kept for snoops that need an AC snoop and two
 for victim evictions. The ACE port takes an AR or AW only while five
 general entries (those not kept for snoops) stay free beyond what the
 requests it holds will take, two for a read (its own and a victim's) and
-one for a write. At most 24 reads and writes of the cluster therefore
-hold entries at once, or 25 when an AR and an AW are taken in the same
-cycle. The downward data buffer has 32 line slots and the upward one 32
+one for a write. It also takes an AW that the cluster has shown for at
+least a cycle for a line with an AC snoop outstanding, while three general
+entries and one upward slot stay free beyond what the requests it holds
+will take. At most 24 reads and writes of the cluster therefore hold
+entries at once, 25 when an AR and an AW are taken in the same cycle, and
+26 with writes taken because they cross an AC snoop. The downward data buffer has 32 line slots and the upward one 32
 line slots, four of them kept for snoop data. A read takes its downward
 slot before it sends its request, so ``cpu_dat_ready`` is high whenever the
 agent is out of reset. A cluster request that finds no free entry or slot
