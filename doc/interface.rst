@@ -687,9 +687,9 @@ March C- test of all ten SRAMs. STATUS.BIST_BUSY is 1 during the test; at
 the end BIST_DONE is 1, BIST_PASS is 1 if no SRAM failed, and BIST_FAIL
 shows the failing SRAMs. The tag SRAMs are then cleared (256 cycles) before
 READY returns. A start at any other time is ignored, and so is a start
-that reaches the accelerator side in the first cycle in which its ACE port
-may accept an AR or AW (at the end of the tag clear, or after
-``pwr_acc_stop`` falls); BIST_BUSY then stays 0.
+that meets the first cycles in which the ACE port may accept an AR or AW
+(at the end of the tag clear, or after ``pwr_acc_stop`` falls); BIST_BUSY
+then stays 0.
 
 Partition ports
 ---------------

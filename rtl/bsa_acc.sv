@@ -157,20 +157,27 @@ module bsa_acc
   logic                  bist_clear;
   logic [SRAM_COUNT-1:0] bist_fail;
   logic                  tag_clear;
+  logic                  start_q;
   logic                  accepting;
+  logic                  accepting_q;
   logic                  bist_start;
   logic                  run;
 
-  // a start that meets the first cycle in which the ace port may take an AR or AW is dropped
+  // the start is registered, so no port reaches sts_ready without a flop. a start is dropped
+  // when the ace port may have taken an AR or AW in its cycle or the one before
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      start_q <= 1'b0;
       accepting <= 1'b0;
+      accepting_q <= 1'b0;
     end else begin
+      start_q <= ctl_bist_start;
       accepting <= run && !stop;
+      accepting_q <= accepting;
     end
   end
 
-  assign bist_start = ctl_bist_start && !accepting;
+  assign bist_start = start_q && !accepting && !accepting_q;
 
   bsa_mbist u_mbist (
     .clk          (clk),
