@@ -208,11 +208,17 @@ in R, RS, RU or C, which no victim choice takes, so no AC snoop of a victim
 eviction reaches the cluster between R and RACK. A CleanUnique answered
 without a request holds back a snoop of its line from its decision until
 RACK, so that the snoop's AC snoop follows RACK. After the update the
-COMP_ACK beat pins the way until it is credited. A snoop that the home
-agent sends after COMP_ACK parks on the entry until its update has
-decided, and then sees the final state. The entry leaves with the update
-if the COMP_ACK beat has been credited by then, and otherwise waits in the
-leaving phase. A read's ARID order is kept by a predecessor pointer: an entry
+COMP_ACK beat pins the way until it is credited. A SNP_SHARED that the home
+agent sends after COMP_ACK of a read whose line ends in S is answered at
+once with shared=1 and writes nothing, although the way may still be in R,
+RS or RU. Its answer pins the way whose tag matched, as for any snoop
+answered shared. The resolver notes such an entry when the snoop moves into
+S3, so a snoop that was in S2 when the COMP_ACK was passed on still parks.
+Any other snoop that the home agent sends after COMP_ACK parks on the entry
+until its update has decided, and then sees the final state. The entry
+leaves with the update if the COMP_ACK beat has been credited by then, and
+otherwise waits in the leaving phase. A read's ARID order is kept by a
+predecessor pointer: an entry
 waits for the youngest older read of its ARID that has not yet placed its
 line in the down FIFO, both beats of it. B of a WriteBack leaves once its W
 beats are in, and B responses leave in AW order.
@@ -284,6 +290,9 @@ CR, CD or kept W beats of a victim, a      when the entry has moved on
 read with its data before its update, a
 CleanUnique answered at once before its
 RACK)
+SNP_SHARED meets a read whose COMP_ACK     SNP_RESP shared 1 at once, without an AC snoop and
+has been passed to the CPU port and whose  without a write
+line ends in S
 snoop meets a WriteBack or victim entry    SNP_RESP with the entry's data, shared 0; the entry
 with its data and no COMP                  is cancelled
 snoop needs an AC snoop                    a snoop entry is taken and the state written; with no

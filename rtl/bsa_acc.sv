@@ -800,6 +800,7 @@ module bsa_acc
   logic [SLOT_BITS-1:0]   slot_release_index;
   logic                   down_leave;
   logic [TB_ENTRIES-1:0]  entry_data;
+  logic [TB_ENTRIES-1:0]  entry_final_shared;
   logic [TB_ENTRIES-1:0]  entry_wait_read;
   logic [TB_ENTRIES-1:0]  entry_wait_unique;
   logic [TB_ENTRIES-1:0]  entry_wait_comp;
@@ -949,6 +950,7 @@ module bsa_acc
     .token_valid         (token_valid),
     .token_entry         (token_entry),
     .entry_parks         (entry_parks),
+    .entry_final_shared  (entry_final_shared),
     .entry_data          (entry_data),
     .entry_wait_read     (entry_wait_read),
     .entry_wait_unique   (entry_wait_unique),
@@ -1079,6 +1081,7 @@ module bsa_acc
     .snoop_cancel        (snoop_cancel),
     .snoop_cancel_entry  (snoop_cancel_entry),
     .entry_parks         (entry_parks),
+    .entry_final_shared  (entry_final_shared),
     .entry_data          (entry_data),
     .entry_retire        (entry_retire),
     .entry_slot          (entry_slot),

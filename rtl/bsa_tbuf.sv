@@ -167,6 +167,7 @@ module bsa_tbuf
 
   // entry contents for the channels and the resolver
   output logic [TB_ENTRIES-1:0]                  entry_parks,
+  output logic [TB_ENTRIES-1:0]                  entry_final_shared,
   output logic [TB_ENTRIES-1:0]                  entry_data,
   output logic [TB_ENTRIES-1:0]                  entry_wait_read,
   output logic [TB_ENTRIES-1:0]                  entry_wait_unique,
@@ -1163,6 +1164,10 @@ module bsa_tbuf
         endcase
       end
     end
+
+    // COMP_ACK passed on, the line ends in S
+    assign entry_final_shared[i] = valid[i] && kind[i] == KIND_READ && !final_unique[i]
+                                 && (phase[i] == UPDATE || phase[i] == UPDATE_ISSUED);
 
     assign entry_wait_read[i] = valid[i] && phase[i] == WAIT && kind[i] == KIND_READ;
     assign entry_wait_unique[i] = read_unique[i];

@@ -104,6 +104,7 @@ module bsa_xres
   output logic                                   snoop_cancel,
   output logic [ENTRY_BITS-1:0]                  snoop_cancel_entry,
   input  logic [TB_ENTRIES-1:0]                  entry_parks,
+  input  logic [TB_ENTRIES-1:0]                  entry_final_shared,
   input  logic [TB_ENTRIES-1:0]                  entry_data,
   input  logic [TB_ENTRIES-1:0]                  entry_retire,
   input  logic [TB_ENTRIES-1:0][SLOT_BITS-1:0]   entry_slot,
@@ -198,6 +199,7 @@ module bsa_xres
   logic [LINE_BITS-1:0]        snoop_s3_addr;
   logic [SNOOP_ID_BITS-1:0]    snoop_s3_id;
   logic [TB_ENTRIES-1:0]       snoop_s3_match;
+  logic                        snoop_s3_final_shared;
   logic                        snoop_s3_late;
   logic [ENTRY_BITS-1:0]       snoop_s3_late_entry;
 
@@ -494,6 +496,13 @@ module bsa_xres
   assign beats_mode = !cross_take ? BEATS_OWN : (alloc_keep ? BEATS_KEEP : BEATS_DROP);
   assign beats_entry = cross_take ? aw_cross_entry : request_entry;
 
+  // a SNP_SHARED of a read whose COMP_ACK has been passed on and whose line
+  // ends in S is answered shared at once, while the way may still be in R,
+  // RS or RU until the update. other snoops still park on the entry
+  logic [TB_ENTRIES-1:0] final_shared_hits;
+
+  assign final_shared_hits = snoop_s2_op ? '0 : (snoop_match & entry_final_shared);
+
   // lane registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -527,7 +536,8 @@ module bsa_xres
       snoop_s3_op <= snoop_s2_op;
       snoop_s3_addr <= snoop_s2_addr;
       snoop_s3_id <= snoop_s2_id;
-      snoop_s3_match <= snoop_match & ~entry_retire;
+      snoop_s3_match <= snoop_match & ~entry_retire & ~final_shared_hits;
+      snoop_s3_final_shared <= final_shared_hits != '0;
       snoop_s3_late <= victim_last && victim_last_addr == snoop_s2_addr;
       snoop_s3_late_entry <= victim_last_entry;
     end
@@ -677,7 +687,7 @@ module bsa_xres
 
   assign snoop_hit = result_hit[snoop_s3_bank];
   assign snoop_state = result_state[snoop_s3_bank];
-  assign needs_ac = snoop_hit && (snoop_s3_op || snoop_state == SHADOW_U);
+  assign needs_ac = snoop_hit && (snoop_s3_op || (snoop_state == SHADOW_U && !snoop_s3_final_shared));
   assign park = known_parks != '0;
   assign take_data = !park && known_data != '0;
 
@@ -698,7 +708,7 @@ module bsa_xres
 
   assign fast_valid = answer_now;
   assign fast_id = snoop_s3_id;
-  assign fast_shared = snoop_hit && !snoop_s3_op;
+  assign fast_shared = (snoop_hit && !snoop_s3_op) || snoop_s3_final_shared;
 
   assign data_valid = snoop_s3_valid && take_data;
   assign data_slot = entry_slot[data_entry];

@@ -105,6 +105,7 @@ type
     match: array [Entry] of boolean;
     late: boolean;
     lateEntry: Entry;
+    finalShared: boolean;
     word: Word;
     pin: array [Way] of boolean;
   end;
@@ -341,6 +342,13 @@ begin
     end;
   end;
   error "no free snoop entry";
+end;
+
+-- a read whose COMP_ACK has been handed over and whose line ends in S
+function FinalShared(e: Entry): boolean;
+begin
+  return entries[e].valid & entries[e].kind = KindRead
+       & (entries[e].phase = Update | entries[e].phase = UpdateIssued) & entries[e].final = TagS;
 end;
 
 -- what a snoop meeting an entry does
@@ -612,6 +620,15 @@ begin
       nextS3.late := true;
       nextS3.lateEntry := lastVictimEntry;
     end;
+    -- SNP_SHARED of such a read is answered shared at once
+    nextS3.finalShared := false;
+    if s2.op = OpSnoop & !s2.invalid then
+      for e: Entry do
+        if s2.match[e] & FinalShared(e) then
+          nextS3.finalShared := true;
+        end;
+      end;
+    end;
   end;
 
   -- parked snoops
@@ -869,7 +886,8 @@ begin
         end;
       end;
       for e: Entry do
-        if known[e] & entries[e].valid & SnoopParks(e) then
+        if known[e] & entries[e].valid & SnoopParks(e)
+           & !(s3.finalShared & entries[e].kind = KindRead) then
           park := true;
           parkEntry := e;
         end;
@@ -894,7 +912,7 @@ begin
       elsif takeData then
         entries[dataEntry].cancel := true;
         SetSnoop(s3.line, QueueAnswer);
-      elsif !hit | (Seen(eff[hitWay].state) != TagU & !s3.invalid) then
+      elsif s3.finalShared | !hit | (Seen(eff[hitWay].state) != TagU & !s3.invalid) then
         SetSnoop(s3.line, QueueAnswer);
       elsif !SnoopEntryFree() then
         for q: QueueIndex do
@@ -1333,8 +1351,9 @@ begin
       FreeEntry(e);
     end;
   case ActCompAck:
-    -- the home agent may snoop the line once the port has sent COMP_ACK,
-    -- and the snoop parks on the entry until its update
+    -- the home agent may snoop the line once the port has sent COMP_ACK;
+    -- SNP_SHARED of a line ending in S is answered at once, any other
+    -- snoop parks on the entry until its update
     m := entries[e].line;
     clusterBusy[m] := false;
     port[m].kind := PortAck;
