@@ -99,7 +99,7 @@ Test                                Run       First failure on the RTL of commit
                                               unanswered (resets) and 8 of 8 (power)
 ==================================  ========  ==================================================
 
-On the mended RTL (commit 05fda9f, bench of commit a3044c4) eleven of the
+On the mended RTL (commit 2f9a6f5, bench of commit a3044c4) eleven of the
 twelve runs pass; the latency run fails on the third input of miss 16.
 Random seeds 4 to 18 and power seed 20 with ``+hold_cr_pct=100`` pass but
 random seed 15, a bench error that the testbench document lists.
@@ -140,5 +140,19 @@ frozen RTL, and the miss stands in ``signoff/pending``.
 
 Sign-off
 --------
+
+``make signoff`` in a fresh clone of commit 25867c2 rebuilt both levels
+and began the partition's run, which failed its slack check in the
+scan_shift mode at all three corners, by 318 ps at SS::
+
+  fail output_setup/scan_shift/SS: -0.31772 ns (at least 0), ctl_bist_start to sts_ready
+
+The BIST start of commit 7917886 reached ``sts_ready`` through ``run``
+without a flop, an input-to-output path that the scan_shift budgets leave
+no room for (flat timing of the partition alone had shown -364.3 ps in
+that mode). The run was stopped. Commit 2f9a6f5 registers the start at the
+partition's input and drops it when the ACE port may have taken an AR or
+AW in its cycle or the one before, and ``make signoff`` was started again
+in a fresh clone of commit 0755530 (runs 67 and 68).
 
 SIGNOFF_PLACEHOLDER
