@@ -4,9 +4,9 @@ Faults of the RTL after the third sign-off
 After the sign-off of the RTL of commit 87def4a (runs 62 and 63), eleven
 groups of faults were found in the RTL of commit 84a586a, which equals
 that of commit be6aedf. None was caught by a bench run. Each got a test in
-the bench that fails on that RTL, and all but one were mended. This record
-covers the mends, the layouts of the mended RTL (runs 64 to 66) and its
-sign-off from a clean checkout (runs 67 and 68).
+the bench that fails on that RTL, and each was mended. This record covers
+the mends, the layouts of the mended RTL (runs 64 to 66 and 69) and its
+sign-off from clean checkouts (runs 67, 68, 70 and 71).
 
 Faults and mends
 ----------------
@@ -27,9 +27,9 @@ Miss   Fault on the RTL of commit 84a586a                         Mend        Be
        home-agent completions
 15     an AC snoop left between the B and WACK of a write that     5a2d0f0     crossing, sets
        crossed it before it was presented
-16     fast-path snoops held past six cycles behind a snoop that   8512724     latency
-       waited for an AR, for W beats, or on a read entry after     (third
-       COMP_ACK                                                    input open)
+16     fast-path snoops held past six cycles behind a snoop that   8512724,    latency
+       waited for an AR, for W beats, or on a read entry after     3335818
+       COMP_ACK
 17     CleanUnique with ARLEN 1 refused; CD beats of a CR with     600cbb8,    regs, workload,
        Error and DataTransfer never taken; WriteBacks at           7917886,    resets, power
        8.53 GB/s; snoop answers held at ``cpu_rsp`` lost across a  906a5d1,
@@ -44,13 +44,13 @@ held in the next cycle, so a snoop of its line went ahead of it and a read
 left out of ID order. Design review case S5 (the partition reset with
 answers held) is added to the review table.
 
-The third input of miss 16 is not mended. A SNP_SHARED of a line whose
-read has sent COMP_ACK parks on the read's entry until the entry's tag
-update has decided. When the RACKs of eight reads come on consecutive
-cycles the update waits for its bank, and the snoop is answered after 14
-cycles. The interface specification states that the entry is free once
-COMP_ACK is sent, so the latency run fails. Answering such a snoop from
-the entry needs a change to the snoop decision that was not made.
+The third input of miss 16 was mended last. A SNP_SHARED of a line whose
+read has sent COMP_ACK parked on the read's entry until the entry's tag
+update had decided. When the RACKs of eight reads came on consecutive
+cycles the update waited for its bank, and the snoop was answered after 14
+cycles. Commit 3335818 answers such a snoop at once from the entry when
+the line ends in S; the latency run then passes (1588 fast-path snoops,
+worst 6 cycles).
 
 Tests on the RTL of commit 84a586a
 ----------------------------------
@@ -99,10 +99,11 @@ Test                                Run       First failure on the RTL of commit
                                               unanswered (resets) and 8 of 8 (power)
 ==================================  ========  ==================================================
 
-On the mended RTL (commit 2f9a6f5, bench of commit a3044c4) eleven of the
-twelve runs pass; the latency run fails on the third input of miss 16.
-Random seeds 4 to 18 and power seed 20 with ``+hold_cr_pct=100`` pass but
-random seed 15, a bench error that the testbench document lists.
+On the RTL of commit 2f9a6f5 with the bench of commit a3044c4, eleven of
+the twelve runs passed and the latency run failed on the third input of
+miss 16; random seeds 4 to 18 and power seed 20 with ``+hold_cr_pct=100``
+passed but random seed 15, a bench error that the testbench document
+lists. On the RTL of commit 3335818 all twelve runs pass.
 
 Layouts
 -------
@@ -141,18 +142,43 @@ frozen RTL, and the miss stands in ``signoff/pending``.
 Sign-off
 --------
 
-``make signoff`` in a fresh clone of commit 25867c2 rebuilt both levels
-and began the partition's run, which failed its slack check in the
-scan_shift mode at all three corners, by 318 ps at SS::
+Three whole runs were started from fresh clones.
 
-  fail output_setup/scan_shift/SS: -0.31772 ns (at least 0), ctl_bist_start to sts_ready
+* Run 67, ``make signoff`` in a clone of commit de8c9e7 brought to commit
+  25867c2 (pending rows for the latency run added): both levels rebuilt,
+  and the partition's run failed its slack check in the scan_shift mode
+  at all three corners, by 318 ps at SS::
 
-The BIST start of commit 7917886 reached ``sts_ready`` through ``run``
-without a flop, an input-to-output path that the scan_shift budgets leave
-no room for (flat timing of the partition alone had shown -364.3 ps in
-that mode). The run was stopped. Commit 2f9a6f5 registers the start at the
-partition's input and drops it when the ACE port may have taken an AR or
-AW in its cycle or the one before, and ``make signoff`` was started again
-in a fresh clone of commit 0755530 (runs 67 and 68).
+    fail output_setup/scan_shift/SS: -0.31772 ns (at least 0), ctl_bist_start to sts_ready
+
+  The BIST start of commit 7917886 reached ``sts_ready`` through ``run``
+  without a flop, an input-to-output path that the scan_shift budgets
+  leave no room for (flat timing of the partition alone had shown
+  -364.3 ps in that mode). The run was stopped. Commit 2f9a6f5 registers
+  the start at the partition's input and drops it when the ACE port may
+  have taken an AR or AW in its cycle or the one before.
+
+* Run 68, ``make signoff`` in a clone of commit 0755530: the partition was
+  laid out again, and its run failed two checks that the partition of run 67
+  had passed, then stood open on the latency run in its bench, gate-level
+  and coverage checks::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: ace_araddr[30]
+    fail setup/func/SS: -0.003458 ns (at least 0), ace_acready to u_tbuf.phase[107]$_SDFFE_PP0P_/D; 4 of 37459 endpoints miss
+
+  The slack path runs from ``ace_acready`` (700 ps input budget) through
+  the AC offer of commit 5a2d0f0 into the entry phases, 440 ps of LVT
+  logic. The input buffer of ``ace_araddr[30]`` was gone after hold
+  repair, which had put a hold buffer on the port's net beside a direct
+  load. Size, placement, structure, grid, design, crossings, equivalence,
+  parasitics, corners, LVS, macros, RTL, DRC, routing, power and IR
+  passed. The run was stopped once commit 3335818 had mended miss 16.
+
+* Run 69: the partition of commit 3335818 laid out on 6 threads, then
+  ``signoff run signoff/bsa_acc.toml --only slack,electrical``: both
+  pass, setup +37.7 ps and hold +10.9 ps, every port buffered.
+
+* Runs 70 and 71: ``make signoff NUM_CORES=6`` in a clone of commit
+  43e82d9, which builds that layout again.
 
 SIGNOFF_PLACEHOLDER

@@ -72,6 +72,12 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 61   top, bench checks (m)             4464b3b  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
 62   partition, sign-off (q)           a98ff9a  sign-off           +42.4     0           +8.3       n/a       0      15,267
 63   top, sign-off (q)                 a98ff9a  sign-off           +86.9     0           +11.5      n/a       0      1,321
+64   partition, mended RTL             677d4b6  GDS                +37.9     0           +11.6      538       0      n/a
+65   top, mended RTL                   677d4b6  GDS                -206.0    -206.0      +13.0      2         0      n/a
+66   top, idle flag registered         05fda9f  GDS                +54.8     0           +8.7       2         0      n/a
+67   partition, sign-off (r)           25867c2  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
+68   partition, sign-off (s)           0755530  sign-off           -3.5      -8.7        n/a        n/a       0      n/a
+69   partition, miss 16 mended (t)     3335818  GDS                +37.7     0           +10.9      2,607     0      n/a
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -111,7 +117,14 @@ of the partition had judged that GDS. (q) ``make signoff`` in the clone
 of runs 55 and 56, brought to commit a98ff9a (the bench of commit 4464b3b;
 later commits changed only documents), whose layout stages were up to
 date; SIGNOFF PASS at the partition, and SIGNOFF OPEN at the top with
-its mutants bar alone open.
+its mutants bar alone open. (r) Stopped after its slack check failed in
+the scan_shift mode (ctl_bist_start to sts_ready, -317.7 ps at SS). (s)
+Stopped after its slack (ace_acready to the entry phases, 4 endpoints) and
+electrical (one unbuffered input port) checks had failed and its bench
+checks stood open on the latency run; figures of the sign-off command.
+(t) Laid out on 6 threads; slack and electrical checks of the sign-off
+command alone, both passed. Rows 64 to 66 are the flow's own timing
+reports.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
@@ -122,4 +135,5 @@ mutants, the F1 deadlock and the partition's sign-off (runs 32 to 36),
 Partition grid and sign-off of the F1 change (runs 37 to 45), Sign-off
 from a clean checkout (runs 46 to 49), A victim in a low entry, and two
 bench corrections withdrawn (runs 50 and 51) and A snoop that waited for
-the tag write buffer (runs 52 to 63).
+the tag write buffer (runs 52 to 63) and Faults of the RTL after the third
+sign-off (runs 64 to 71).
