@@ -214,34 +214,23 @@ The die is a rectangle 1.3 wide to 1 high at 54% utilization, where
 utilization counts the standard cells of both levels and the macros over
 the core. The plan's first estimate, with 14,348 um2 of macros and about
 6,500 um2 of standard cells, was a die of about 224 x 172 um. The die is
-derived from the counted area of the RTL as frozen at commit 4c9cedc
-instead: the synthesized cells of the partition (11,054 um2) and of the top
-(813 um2) with the macros make 26,214 um2, which at 54% is 48,545 um2. With
-the height on the 0.27 um row pitch and the width on the 0.054 um site
-pitch, the die is 251.316 x 193.32 um (1.300 to 1, 53.96%). Scan stitching,
-the clock tree and timing repair add about a fifth of the cell area, so
-routed utilization is about 65%. The arrangement below keeps its order if
-the die grows. Three changes followed the freeze, each for a failing test
-or report: commit 73e2913 (a WriteBack that crosses its line's AC snoop
-with the CR first), which adds 2.7% of cells and keeps the die, commit
-a70d12e, which holds the partition's assertions until its first reset and
-adds no cell, and commit c7c6c39 (design review case F1, a deadlock that
-seeds of the power run reached), which lets a WriteBack or Evict at the
-head of the AW FIFO go ahead of a queued snoop of its line and leaves the
-synthesized area within 0.1%. A fourth change, after the first sign-off,
-mends design review case F2 (a fast-path snoop answered a cycle late
-behind two unwritten tag words): reads other than snoop reads keep one
-word of each tag write buffer free. It makes the partition's synthesized
-area 66 um2 smaller (25,266 against 25,332 um2 with the macros).
+derived from the counted area of the RTL of commit 3335818 instead: the
+synthesized cells of the partition (11,823 um2) and of the top (816 um2)
+with the macros make 26,987 um2, which at 54% is 49,976 um2. With the
+height on the 0.27 um row pitch and the width on the 0.054 um site pitch,
+the die is 255.204 x 196.29 um (1.300 to 1, 53.9%). Scan stitching, the
+clock tree and timing repair add about a fifth of the cell area, so routed
+utilization is about 65%. The arrangement below keeps its order if the die
+grows.
 
 =========================  ==========================================  =======================================
 Region                     Extent (um, origin south-west)              Content
 =========================  ==========================================  =======================================
 Keep-out                   x 0-25, y 0-25                              nothing, and no wire below M8
 South strip (top, VDD)     y 0-5.13 (19 rows), x 25 to the east edge   ACE port buffers and ACE output clamps
-Partition ``bsa_acc``      y 5.13-173.34, full width, its corner       see below
+Partition ``bsa_acc``      y 5.13-176.31, full width, its corner       see below
 (VDDA)                     x 0-25, y 5.13-25 blocked for the keep-out
-North band (top, VDD)      y 173.34-193.32 (74 rows), full width       CPU port, register port, power
+North band (top, VDD)      y 176.31-196.29 (74 rows), full width       CPU port, register port, power
                                                                        control, partition output clamps
 =========================  ==========================================  =======================================
 

@@ -79,6 +79,6 @@ reason = "Yosys writes the way update of the tag word (new_word[write_way[1:0] *
 
 # the sources below are written by flow/bumps.py from flow/floorplan.mk
 [power]
-sources.VDD = [["M9", 21.7, 177.33], ["M9", 21.7, 183.33], ["M9", 21.7, 189.33], ["M9", 29.7, 177.33], ["M9", 29.7, 183.33], ["M9", 29.7, 189.33], ["M9", 101.7, 177.33], ["M9", 101.7, 183.33], ["M9", 101.7, 189.33], ["M9", 109.7, 177.33], ["M9", 109.7, 183.33], ["M9", 109.7, 189.33], ["M9", 181.7, 177.33], ["M9", 181.7, 183.33], ["M9", 181.7, 189.33], ["M9", 189.7, 177.33], ["M9", 189.7, 183.33], ["M9", 189.7, 189.33]]
-sources.VDDA = [["M9", 24.5, 17.33], ["M9", 24.5, 23.33], ["M9", 24.5, 29.33], ["M9", 32.5, 17.33], ["M9", 32.5, 23.33], ["M9", 32.5, 29.33], ["M9", 104.5, 17.33], ["M9", 104.5, 23.33], ["M9", 104.5, 29.33], ["M9", 112.5, 17.33], ["M9", 112.5, 23.33], ["M9", 112.5, 29.33], ["M9", 184.5, 17.33], ["M9", 184.5, 23.33], ["M9", 184.5, 29.33], ["M9", 192.5, 17.33], ["M9", 192.5, 23.33], ["M9", 192.5, 29.33], ["M9", 64.5, 57.33], ["M9", 64.5, 63.33], ["M9", 64.5, 69.33], ["M9", 72.5, 57.33], ["M9", 72.5, 63.33], ["M9", 72.5, 69.33], ["M9", 144.5, 57.33], ["M9", 144.5, 63.33], ["M9", 144.5, 69.33], ["M9", 152.5, 57.33], ["M9", 152.5, 63.33], ["M9", 152.5, 69.33], ["M9", 224.5, 57.33], ["M9", 224.5, 63.33], ["M9", 224.5, 69.33], ["M9", 232.5, 57.33], ["M9", 232.5, 63.33], ["M9", 232.5, 69.33], ["M9", 24.5, 97.33], ["M9", 24.5, 103.33], ["M9", 24.5, 109.33], ["M9", 32.5, 97.33], ["M9", 32.5, 103.33], ["M9", 32.5, 109.33], ["M9", 104.5, 97.33], ["M9", 104.5, 103.33], ["M9", 104.5, 109.33], ["M9", 112.5, 97.33], ["M9", 112.5, 103.33], ["M9", 112.5, 109.33], ["M9", 184.5, 97.33], ["M9", 184.5, 103.33], ["M9", 184.5, 109.33], ["M9", 192.5, 97.33], ["M9", 192.5, 103.33], ["M9", 192.5, 109.33], ["M9", 64.5, 137.33], ["M9", 64.5, 143.33], ["M9", 64.5, 149.33], ["M9", 72.5, 137.33], ["M9", 72.5, 143.33], ["M9", 72.5, 149.33], ["M9", 144.5, 137.33], ["M9", 144.5, 143.33], ["M9", 144.5, 149.33], ["M9", 152.5, 137.33], ["M9", 152.5, 143.33], ["M9", 152.5, 149.33], ["M9", 224.5, 137.33], ["M9", 224.5, 143.33], ["M9", 224.5, 149.33], ["M9", 232.5, 137.33], ["M9", 232.5, 143.33], ["M9", 232.5, 149.33]]
-sources.VSS = [["M9", 59.1, 17.33], ["M9", 59.1, 23.33], ["M9", 59.1, 29.33], ["M9", 67.1, 17.33], ["M9", 67.1, 23.33], ["M9", 67.1, 29.33], ["M9", 139.1, 17.33], ["M9", 139.1, 23.33], ["M9", 139.1, 29.33], ["M9", 147.1, 17.33], ["M9", 147.1, 23.33], ["M9", 147.1, 29.33], ["M9", 219.1, 17.33], ["M9", 219.1, 23.33], ["M9", 219.1, 29.33], ["M9", 227.1, 17.33], ["M9", 227.1, 23.33], ["M9", 227.1, 29.33], ["M9", 19.1, 57.33], ["M9", 19.1, 63.33], ["M9", 19.1, 69.33], ["M9", 27.1, 57.33], ["M9", 27.1, 63.33], ["M9", 27.1, 69.33], ["M9", 99.1, 57.33], ["M9", 99.1, 63.33], ["M9", 99.1, 69.33], ["M9", 107.1, 57.33], ["M9", 107.1, 63.33], ["M9", 107.1, 69.33], ["M9", 179.1, 57.33], ["M9", 179.1, 63.33], ["M9", 179.1, 69.33], ["M9", 187.1, 57.33], ["M9", 187.1, 63.33], ["M9", 187.1, 69.33], ["M9", 59.1, 97.33], ["M9", 59.1, 103.33], ["M9", 59.1, 109.33], ["M9", 67.1, 97.33], ["M9", 67.1, 103.33], ["M9", 67.1, 109.33], ["M9", 139.1, 97.33], ["M9", 139.1, 103.33], ["M9", 139.1, 109.33], ["M9", 147.1, 97.33], ["M9", 147.1, 103.33], ["M9", 147.1, 109.33], ["M9", 219.1, 97.33], ["M9", 219.1, 103.33], ["M9", 219.1, 109.33], ["M9", 227.1, 97.33], ["M9", 227.1, 103.33], ["M9", 227.1, 109.33], ["M9", 19.1, 137.33], ["M9", 19.1, 143.33], ["M9", 19.1, 149.33], ["M9", 27.1, 137.33], ["M9", 27.1, 143.33], ["M9", 27.1, 149.33], ["M9", 99.1, 137.33], ["M9", 99.1, 143.33], ["M9", 99.1, 149.33], ["M9", 107.1, 137.33], ["M9", 107.1, 143.33], ["M9", 107.1, 149.33], ["M9", 179.1, 137.33], ["M9", 179.1, 143.33], ["M9", 179.1, 149.33], ["M9", 187.1, 137.33], ["M9", 187.1, 143.33], ["M9", 187.1, 149.33], ["M9", 59.1, 177.33], ["M9", 59.1, 183.33], ["M9", 59.1, 187.4], ["M9", 67.1, 177.33], ["M9", 67.1, 183.33], ["M9", 67.1, 187.4], ["M9", 139.1, 177.33], ["M9", 139.1, 183.33], ["M9", 139.1, 187.4], ["M9", 147.1, 177.33], ["M9", 147.1, 183.33], ["M9", 147.1, 187.4], ["M9", 219.1, 177.33], ["M9", 219.1, 183.33], ["M9", 219.1, 187.4], ["M9", 227.1, 177.33], ["M9", 227.1, 183.33], ["M9", 227.1, 187.4]]
+sources.VDD = [["M9", 21.7, 180.3], ["M9", 21.7, 186.3], ["M9", 21.7, 192.3], ["M9", 29.7, 180.3], ["M9", 29.7, 186.3], ["M9", 29.7, 192.3], ["M9", 101.7, 180.3], ["M9", 101.7, 186.3], ["M9", 101.7, 192.3], ["M9", 109.7, 180.3], ["M9", 109.7, 186.3], ["M9", 109.7, 192.3], ["M9", 181.7, 180.3], ["M9", 181.7, 186.3], ["M9", 181.7, 192.3], ["M9", 189.7, 180.3], ["M9", 189.7, 186.3], ["M9", 189.7, 192.3]]
+sources.VDDA = [["M9", 24.5, 20.3], ["M9", 24.5, 26.3], ["M9", 24.5, 32.3], ["M9", 32.5, 20.3], ["M9", 32.5, 26.3], ["M9", 32.5, 32.3], ["M9", 104.5, 20.3], ["M9", 104.5, 26.3], ["M9", 104.5, 32.3], ["M9", 112.5, 20.3], ["M9", 112.5, 26.3], ["M9", 112.5, 32.3], ["M9", 184.5, 20.3], ["M9", 184.5, 26.3], ["M9", 184.5, 32.3], ["M9", 192.5, 20.3], ["M9", 192.5, 26.3], ["M9", 192.5, 32.3], ["M9", 64.5, 60.3], ["M9", 64.5, 66.3], ["M9", 64.5, 72.3], ["M9", 72.5, 60.3], ["M9", 72.5, 66.3], ["M9", 72.5, 72.3], ["M9", 144.5, 60.3], ["M9", 144.5, 66.3], ["M9", 144.5, 72.3], ["M9", 152.5, 60.3], ["M9", 152.5, 66.3], ["M9", 152.5, 72.3], ["M9", 224.5, 60.3], ["M9", 224.5, 66.3], ["M9", 224.5, 72.3], ["M9", 232.5, 60.3], ["M9", 232.5, 66.3], ["M9", 232.5, 72.3], ["M9", 24.5, 100.3], ["M9", 24.5, 106.3], ["M9", 24.5, 112.3], ["M9", 32.5, 100.3], ["M9", 32.5, 106.3], ["M9", 32.5, 112.3], ["M9", 104.5, 100.3], ["M9", 104.5, 106.3], ["M9", 104.5, 112.3], ["M9", 112.5, 100.3], ["M9", 112.5, 106.3], ["M9", 112.5, 112.3], ["M9", 184.5, 100.3], ["M9", 184.5, 106.3], ["M9", 184.5, 112.3], ["M9", 192.5, 100.3], ["M9", 192.5, 106.3], ["M9", 192.5, 112.3], ["M9", 64.5, 140.3], ["M9", 64.5, 146.3], ["M9", 64.5, 152.3], ["M9", 72.5, 140.3], ["M9", 72.5, 146.3], ["M9", 72.5, 152.3], ["M9", 144.5, 140.3], ["M9", 144.5, 146.3], ["M9", 144.5, 152.3], ["M9", 152.5, 140.3], ["M9", 152.5, 146.3], ["M9", 152.5, 152.3], ["M9", 224.5, 140.3], ["M9", 224.5, 146.3], ["M9", 224.5, 152.3], ["M9", 232.5, 140.3], ["M9", 232.5, 146.3], ["M9", 232.5, 152.3]]
+sources.VSS = [["M9", 67.1, 20.3], ["M9", 67.1, 26.3], ["M9", 67.1, 32.3], ["M9", 75.1, 20.3], ["M9", 75.1, 26.3], ["M9", 75.1, 32.3], ["M9", 147.1, 20.3], ["M9", 147.1, 26.3], ["M9", 147.1, 32.3], ["M9", 155.1, 20.3], ["M9", 155.1, 26.3], ["M9", 155.1, 32.3], ["M9", 227.1, 20.3], ["M9", 227.1, 26.3], ["M9", 227.1, 32.3], ["M9", 235.1, 20.3], ["M9", 235.1, 26.3], ["M9", 235.1, 32.3], ["M9", 27.1, 60.3], ["M9", 27.1, 66.3], ["M9", 27.1, 72.3], ["M9", 35.1, 60.3], ["M9", 35.1, 66.3], ["M9", 35.1, 72.3], ["M9", 107.1, 60.3], ["M9", 107.1, 66.3], ["M9", 107.1, 72.3], ["M9", 115.1, 60.3], ["M9", 115.1, 66.3], ["M9", 115.1, 72.3], ["M9", 187.1, 60.3], ["M9", 187.1, 66.3], ["M9", 187.1, 72.3], ["M9", 195.1, 60.3], ["M9", 195.1, 66.3], ["M9", 195.1, 72.3], ["M9", 67.1, 100.3], ["M9", 67.1, 106.3], ["M9", 67.1, 112.3], ["M9", 75.1, 100.3], ["M9", 75.1, 106.3], ["M9", 75.1, 112.3], ["M9", 147.1, 100.3], ["M9", 147.1, 106.3], ["M9", 147.1, 112.3], ["M9", 155.1, 100.3], ["M9", 155.1, 106.3], ["M9", 155.1, 112.3], ["M9", 227.1, 100.3], ["M9", 227.1, 106.3], ["M9", 227.1, 112.3], ["M9", 235.1, 100.3], ["M9", 235.1, 106.3], ["M9", 235.1, 112.3], ["M9", 27.1, 140.3], ["M9", 27.1, 146.3], ["M9", 27.1, 152.3], ["M9", 35.1, 140.3], ["M9", 35.1, 146.3], ["M9", 35.1, 152.3], ["M9", 107.1, 140.3], ["M9", 107.1, 146.3], ["M9", 107.1, 152.3], ["M9", 115.1, 140.3], ["M9", 115.1, 146.3], ["M9", 115.1, 152.3], ["M9", 187.1, 140.3], ["M9", 187.1, 146.3], ["M9", 187.1, 152.3], ["M9", 195.1, 140.3], ["M9", 195.1, 146.3], ["M9", 195.1, 152.3], ["M9", 67.1, 180.3], ["M9", 67.1, 186.3], ["M9", 67.1, 192.3], ["M9", 75.1, 180.3], ["M9", 75.1, 186.3], ["M9", 75.1, 192.3], ["M9", 147.1, 180.3], ["M9", 147.1, 186.3], ["M9", 147.1, 192.3], ["M9", 155.1, 180.3], ["M9", 155.1, 186.3], ["M9", 155.1, 192.3], ["M9", 227.1, 180.3], ["M9", 227.1, 186.3], ["M9", 227.1, 192.3], ["M9", 235.1, 180.3], ["M9", 235.1, 186.3], ["M9", 235.1, 192.3]]
