@@ -777,7 +777,8 @@ module bsa_ace_port
 
   bsa_ace_slice #(
     .WIDTH ($bits(ac_beat_t)),
-    .GATED (1'b1)
+    .GATED (1'b1),
+    .SPARE (1'b0)
   ) u_ac_slice (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -1,6 +1,7 @@
 module bsa_ace_slice #(
   parameter int WIDTH = 8,
-  parameter bit GATED = 1'b0
+  parameter bit GATED = 1'b0,
+  parameter bit SPARE = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -34,25 +35,66 @@ module bsa_ace_slice #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else begin
-      if (main_load) begin
-        out_valid <= 1'b1;
-      end else if (out_fire) begin
-        out_valid <= 1'b0;
-      end
-      if (spare_load) begin
+    end else if (main_load) begin
+      out_valid <= 1'b1;
+    end else if (out_fire) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  // spare
+  if (SPARE) begin : g_spare
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        spare_valid <= 1'b0;
+      end else if (spare_load) begin
         spare_valid <= 1'b1;
       end else if (out_fire) begin
         spare_valid <= 1'b0;
       end
     end
+
+    if (GATED) begin : g_gated
+      logic spare_clk;
+
+      bsa_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (spare_load),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+      );
+
+      always_ff @(posedge spare_clk) begin
+        spare_data <= in_data;
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        if (spare_load) begin
+          spare_data <= in_data;
+        end
+      end
+    end
+  end else begin : g_no_spare
+    // the source offers a beat only when it can be shown in the next cycle,
+    // so a spare register would never load
+    assign spare_valid = 1'b0;
+    assign spare_data = '0;
+
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    a_no_spare_load : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !spare_load);
   end
 
-  // registers
+  // main
   if (GATED) begin : g_gated
     logic main_clk;
-    logic spare_clk;
 
     // the gate opens in reset too, so that the port shows no unknown payload
     bsa_clock_gate u_main_gate (
@@ -62,13 +104,6 @@ module bsa_ace_slice #(
       .gated_clk   (main_clk)
     );
 
-    bsa_clock_gate u_spare_gate (
-      .clk         (clk),
-      .enable      (spare_load),
-      .test_enable (scan_en),
-      .gated_clk   (spare_clk)
-    );
-
     always_ff @(posedge main_clk) begin
       if (!rst_n) begin
         out_data <= '0;
@@ -76,19 +111,12 @@ module bsa_ace_slice #(
         out_data <= main_next;
       end
     end
-
-    always_ff @(posedge spare_clk) begin
-      spare_data <= in_data;
-    end
   end else begin : g_plain
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_data <= '0;
       end else if (main_load) begin
         out_data <= main_next;
-      end
-      if (spare_load) begin
-        spare_data <= in_data;
       end
     end
   end
