@@ -23,7 +23,7 @@ step() {
 step "installed tools" make --no-print-directory tools-check
 step "SRAM views without power" make --no-print-directory sram-power-views
 
-step "sign-off of the sources" signoff run signoff/bsa.toml --only lock,design,bench,coverage,mutants
+step "sign-off of the sources" signoff run -j "${SIGNOFF_CORES:-5}" --out build/signoff/sources signoff/bsa.toml --only lock,design,bench,coverage,mutants
 step "reference model" python3 -m pytest -q tests/test_bsa_ref.py
 step "power-down and power-up simulation" make --no-print-directory power-sim
 step "memory BIST simulation" make --no-print-directory bist-sim
@@ -34,9 +34,9 @@ step "partition constraints and placement" make check-bsa_acc
 step "partition netlist equal to the rtl" make prove-bsa_acc
 
 partition_def=build/bsa_acc/flow/results/asap7/bsa_acc/base/3_place.def
-step "early sign-off of the partition" signoff run signoff/bsa_acc.toml --early "$partition_def"
+step "early sign-off of the partition" signoff run --out build/signoff/early-bsa_acc signoff/bsa_acc.toml --early "$partition_def"
 step "power intent loads on the netlists" make --no-print-directory upf-check
-step "early sign-off of the top" bash -c 'make synth-bsa && signoff run signoff/bsa.toml --early build/bsa/synth/bsa.v'
+step "early sign-off of the top" bash -c 'make synth-bsa && signoff run --out build/signoff/early-bsa signoff/bsa.toml --early build/bsa/synth/bsa.v'
 
 # the floorplan check must also be seen to fail on a layout with known faults
 faults_fail() {
