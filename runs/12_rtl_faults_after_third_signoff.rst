@@ -5,8 +5,8 @@ After the sign-off of the RTL of commit 87def4a (runs 62 and 63), eleven
 groups of faults were found in the RTL of commit 84a586a, which equals
 that of commit be6aedf. None was caught by a bench run. Each got a test in
 the bench that fails on that RTL, and each was mended. This record covers
-the mends, the layouts of the mended RTL (runs 64 to 66 and 69) and its
-sign-off from clean checkouts (runs 67, 68, 70 and 71).
+the mends, the layouts of the mended RTL (runs 64 to 66 and 69) and the
+sign-off runs from clean checkouts that failed (runs 67 and 68).
 
 Faults and mends
 ----------------
@@ -136,13 +136,14 @@ boundary skew, worst pair  not run                   28.9 ps (limit 62.5)
 its six checks and fails utilization: the synthesized cells with the
 macros fill 55.6% of the die, against 54% with a tolerance of one point.
 The mends add about 1.3 points (the fourth W buffer beat and the third
-upward data stage are most of it). The die is left as derived from the
-frozen RTL, and the miss stands in ``signoff/pending``.
+upward data stage are most of it). The die was later derived again from
+the mended RTL (run record "Die derived from the mended RTL; fourth
+sign-off").
 
 Sign-off
 --------
 
-Three whole runs were started from fresh clones.
+Two whole runs were started from fresh clones and stopped on failures.
 
 * Run 67, ``make signoff`` in a clone of commit de8c9e7 brought to commit
   25867c2 (pending rows for the latency run added): both levels rebuilt,
@@ -178,7 +179,6 @@ Three whole runs were started from fresh clones.
   ``signoff run signoff/bsa_acc.toml --only slack,electrical``: both
   pass, setup +37.7 ps and hold +10.9 ps, every port buffered.
 
-* Runs 70 and 71: ``make signoff NUM_CORES=6`` in a clone of commit
-  43e82d9, which builds that layout again.
-
-SIGNOFF_PLACEHOLDER
+The sign-off of the RTL of commit 3335818 was made on a die derived again
+from its synthesized area (run record "Die derived from the mended RTL;
+fourth sign-off").

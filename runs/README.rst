@@ -78,6 +78,14 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 67   partition, sign-off (r)           25867c2  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
 68   partition, sign-off (s)           0755530  sign-off           -3.5      -8.7        n/a        n/a       0      n/a
 69   partition, miss 16 mended (t)     3335818  GDS                +37.7     0           +10.9      2,607     0      n/a
+70   partition, die from mended RTL    dd09a06  GDS                +11.0     0           +13.1      1,405     0      16,501 (n)
+71   top, die from mended RTL          dd09a06  GDS                +27.5     0           +11.6      0         0      1,340 (n)
+72   partition, sign-off (u)           dd09a06  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
+73   top, sign-off (u)                 dd09a06  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
+74   partition, AC slice, routed       1b73a9b  GDS                +18.3     0           +12.4      243       0      15,973 (n)
+75   top, AC slice, routed             1b73a9b  GDS                +44.4     0           +12.3      0         0      1,321 (n)
+76   partition, sign-off (v)           1b73a9b  sign-off           +15.8     0           +12.0      n/a       0      15,787
+77   top, sign-off (v)                 1b73a9b  sign-off           +74.2     0           +10.7      n/a       0      1,302
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -124,7 +132,15 @@ electrical (one unbuffered input port) checks had failed and its bench
 checks stood open on the latency run; figures of the sign-off command.
 (t) Laid out on 6 threads; slack and electrical checks of the sign-off
 command alone, both passed. Rows 64 to 66 are the flow's own timing
-reports.
+reports. (u) ``signoff run -j 5`` (partition) and ``-j 4`` (top) in a
+clean checkout of commit dd09a06; the partition failed its constraint
+check (26 scan inputs untimed behind a spare register that never loads),
+and both were stopped. (v) ``signoff run -j 5 --record`` on each level in
+a clean checkout of commit 1b73a9b, the top's started eight minutes after
+the partition's. SIGNOFF PASS at the partition. The top ended SIGNOFF
+FAIL on two checks: its level check ran while the partition's run was
+still going, and its mutants check met its bars (26 of 30, 17 of 20 in
+control logic) but found its pending row stale.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
@@ -135,5 +151,6 @@ mutants, the F1 deadlock and the partition's sign-off (runs 32 to 36),
 Partition grid and sign-off of the F1 change (runs 37 to 45), Sign-off
 from a clean checkout (runs 46 to 49), A victim in a low entry, and two
 bench corrections withdrawn (runs 50 and 51) and A snoop that waited for
-the tag write buffer (runs 52 to 63) and Faults of the RTL after the third
-sign-off (runs 64 to 71).
+the tag write buffer (runs 52 to 63), Faults of the RTL after the third
+sign-off (runs 64 to 69) and Die derived from the mended RTL; fourth
+sign-off (runs 70 to 77).

@@ -10,127 +10,118 @@ hardened partition `bsa_acc` on the switched supply VDDA with ten SRAMs.
 
 ![Routed top level bsa](doc/images/bsa_routed.png)
 
-The picture is the routed top of the current RTL (runs 55 and 56, commit 6a863ba), made by `make
+The picture is the routed top of commit 1b73a9b (run 75), made by `make
 pictures`: the partition `u_acc` fills the die between the south strip of
 ACE buffers and clamps and the north band of the CPU port, register port,
 power control and clamps, with the M8 and M9 mesh over it and the
 process-monitor keep-out at the south-west corner. `doc/images` also holds
 the routed partition.
 
-**Status: the partition is signed off; the top is open on its mutants
-bar alone.** Commit 87def4a changes the RTL of the tag banks for design
-review case F2, found after the previous sign-off: a tag bank whose two
-buffered words of one SRAM held other sets took a fast-path snoop one
-cycle late, seven cycles after its handshake instead of six. Reads other
-than snoop reads now keep one buffered word free. The change moved the
-timing of every bench run and the sign-off command's mutant draws, and
-the bench gained three tests for it (commits fbe2b2b, 4a22c02 and
-4464b3b). `make signoff` ran in a fresh clone of commit 6a863ba (both
-levels built, runs 55 and 56), brought to commit a98ff9a, whose later
-changes touch only the testbench, its cases and documents, and ended
-with status 0 in 3 hours 30 minutes:
+**Status: the partition is signed off; the top's whole run passed every check but two, its level check and a stale pending row, and the top stays open until a whole run after the partition's.**
 
-* The partition ended SIGNOFF PASS (run 62).
-* The top ended SIGNOFF OPEN (run 63): 28 checks passed, its level check
-  among them, and its mutants check caught 25 of 30 over all modules
-  against a bar of 26, which stands open in `signoff/pending`. Mutant 10
-  (an AR held back one or two cycles) was caught only by the timing of
-  the runs before commit 87def4a, and no document bounds that delay.
-* Every own check passed on the routed netlists, and the hand-off views
-  were written.
+The RTL of commit 1b73a9b mends the faults found after the previous
+sign-off (run record "Faults of the RTL after the third sign-off"): a
+crossing WriteBack answered by a CR without data, AC snoops between a
+response and its RACK or WACK, a deadlock of a read behind a later
+SNP_INVALID of its set, CD beats of a CR with Error never taken, snoop
+answers lost across a partition reset, CleanUnique with the line's
+length refused, a crossing WriteBack not taken while reads held the
+entries, fast-path snoops held past six cycles, WriteBacks forwarded at
+8.5 GB/s, and smaller faults. The die was derived again from the mended
+RTL's synthesized area (255.204 x 196.29 um), and the AC output slice lost
+a spare register that could never load (run record "Die derived from the
+mended RTL; fourth sign-off").
 
-The design is therefore not signed off as a whole. The previous RTL was:
-`make signoff` on a fresh clone of commit d1945a2 ended SIGNOFF PASS on
-both levels (runs 46 to 49). The run record "A snoop that waited for the
-tag write buffer" describes this change and its runs. What stays open is
-listed below.
+Both levels were laid out in a clean checkout of commit 1b73a9b and
+judged by the sign-off command, one run a level on five cores each:
+
+* The partition ended SIGNOFF PASS (run 76).
+* The top ended SIGNOFF FAIL (run 77) on two checks. Its level check ran
+  while the partition's run was still going and so found no run of the
+  partition on that GDS. Its mutants check met both bars (26 of 30 over
+  all modules, 17 of 20 in control logic) and failed only on its pending
+  row, under which nothing failed any more, and commit ea5c47f empties
+  `signoff/pending`. Its 27 other checks passed.
+* Every own check passed on the routed netlists.
+
+The design is therefore not yet signed off as a whole: a whole run of the
+top on the same layout, after the partition's PASS, is needed. The
+previous RTL was signed off at the partition and stood open at the top on
+its mutants bar (runs 62 and 63).
 
 ## Targets
 
-Layout, sign-off and own-check figures come from the `make signoff` run of
-runs 55, 56, 62 and 63 (the run table in `runs/`; `runs/signoff.csv` holds
-the recorded figures), and the top's timing figures also equal those of
-run 60. Bench figures come from the twelve runs of the bench of commit
-4464b3b.
+Layout, sign-off and own-check figures come from the clean checkout of
+commit 1b73a9b (runs 74 to 77 in `runs/`; `runs/signoff.csv` holds the
+figures that the sign-off command recorded). Bench figures come from the
+sign-off command's bench checks of both levels on that RTL; the bench's
+own report of the workload run gives the two phases of the forward
+figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | partition +42.4 ps, top +86.9 ps | `make signoff` |
-| hold at SS, TT and FF | >= 0 | partition +8.3 ps, top +11.5 ps (both at FF) | `make signoff` |
-| timing across the levels, flat | >= 0 | setup +63.8 ps (SS), hold +19.6 ps (SS) and +4.7 ps (FF), worst of the three modes | `make flat-timing PARASITICS=spef` |
-| clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 11.9 ps (SS) and 14.7 ps (FF) apart, worst pair 34.8 ps | `make boundary-skew PARASITICS=spef` |
+| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | partition +15.8 ps, top +74.2 ps | `make signoff` |
+| hold at SS, TT and FF | >= 0 | partition +12.0 ps, top +10.7 ps (both at FF) | `make signoff` |
+| timing across the levels, flat | >= 0 | setup +44.4 ps (SS), hold +29.0 ps (SS) and +2.2 ps (FF), worst of the three modes | `make flat-timing PARASITICS=spef` |
+| clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 20.2 ps (SS) and 19.6 ps (FF) apart, worst pair 48.5 ps | `make boundary-skew PARASITICS=spef` |
 | cfg_clk, scan shift | 100 MHz each | met in every mode at both levels | `make signoff` |
-| fast-path snoop latency | at most 6 cycles | 6 in the bench's twelve runs, the 32 snoops beside fills and Evicts of the latency run included; 7 in random seed 11 on the RTL before commit 87def4a (case F2) | bench run `latency` |
-| forward toward the home agent | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
-| forward toward the cluster | 12.8 GB/s | 17.07 GB/s | bench run `workload` |
+| fast-path snoop latency | at most 6 cycles | 6 | bench run `latency` |
+| forward toward the home agent | 12.8 GB/s | 12.80 GB/s (WriteBack stream; 17.07 GB/s with half of the dirty lines taken by snoop) | bench run `workload` |
+| forward toward the cluster | 12.8 GB/s | 12.80 GB/s beside WriteBacks | bench run `workload` |
 | tag accesses per bank and busy cycle | 1.0 | 1.000 | bench run `workload` |
-| instances | about 50,000 (12,000 VDD, 38,000 VDDA) | 119,476 cells and 10 SRAMs: 9,252 VDD, 110,224 VDDA | `make targets TARGETS_STAGE=6_final` |
-| outline | 1.3 to 1 at 54% | 251.316 x 193.32 um (1.300), 54.3% at synthesis, 64.1% routed | `make targets TARGETS_STAGE=6_final` |
+| instances | about 50,000 (12,000 VDD, 38,000 VDDA) | 122,934 cells and 10 SRAMs: 9,260 VDD, 113,674 VDDA | `make targets TARGETS_STAGE=6_final` |
+| outline | 1.3 to 1 at 54% | 255.204 x 196.29 um (1.300), 53.8% at synthesis, 63.2% routed | `make targets TARGETS_STAGE=6_final` |
 | keep-out 25 x 25 um, south-west | no cells, no wire below M8 | 0 cells, 0 wires, 0 vias at either level | `make targets TARGETS_STAGE=6_final` |
-| signal layers | M1 to M7; M8, M9 power | 1,373,483 signal wires and 1,337,371 vias on M1 to M7 | `make targets TARGETS_STAGE=6_final` |
+| signal layers | M1 to M7; M8, M9 power | 1,361,729 signal wires and 1,337,909 vias on M1 to M7 | `make targets TARGETS_STAGE=6_final` |
 | SLVT share | at most 25% | 0% | `make targets TARGETS_STAGE=6_final` |
 | DRC and LVS | clean | DRC, LVS and routing pass at both levels | `make signoff` |
-| static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.33%, VSS 0.27%; top VDD 0.52%, VDDA 0.90%, VSS 0.58% | `make signoff` |
-| power at the workload, TT | | partition 37.5 mW (16.7 mW of it the SRAMs'); top 40.0 mW with the partition | `make signoff` |
-| scan chains | every chain shifts | 8 of 8 chains, 2,854 flops the longest | `make scan-sim` on the routed netlists |
+| static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.32%, VSS 0.29%; top VDD 0.37%, VSS 0.28% | `make signoff` |
+| power at the workload, TT | | partition 34.0 mW (16.3 mW of it the SRAMs'); the top's own cells 1.8 mW | `make signoff` |
+| scan chains | every chain shifts | 8 of 8 chains, 2,982 flops the longest | `make scan-sim` on the routed netlists |
 | four-state power-down and power-up | clamps at value, snoops answered | 14 of 14 checks | `make power-sim NETLIST=...` on the routed netlists |
 | memory BIST on all ten SRAMs | pass | 9 of 9 checks, start refused while busy | `make bist-sim NETLIST=...` |
 | no control output unknown after reset | none | 5 of 5 checks, no output of the top unknown | `make xcheck-sim NETLIST=...` |
-| line and branch coverage | 90% each | partition 100% and 99.89%, top 100% and 99.81% | `make signoff` |
-| mutants | 85% caught, 70% in control logic | partition 27 of 30 and 15 of 20; top 25 of 30 (bar 26, open) and 18 of 20 | `make signoff` |
+| line and branch coverage | 90% each | partition 100% and 99.80%, top 100% and 99.72% | `make signoff` |
+| mutants | 85% caught, 70% in control logic | partition 28 of 30 and 14 of 20; top 26 of 30 and 17 of 20 | `make signoff` |
 
 SRAM figures rest on the macros' abstract and typical-only views and are
 estimates, as the sign-off command notes for timing, power and IR drop.
 
 ## Closed and open
 
-Closed: the specification, review table and models; the RTL, frozen at
-commit 4c9cedc with four later changes for failing tests (commits 73e2913,
-a70d12e, c7c6c39 for the deadlock of review case F1, and 87def4a for the
-late snoop of case F2); the testbench (all twelve runs pass); constraints
-for every mode; both levels of the current RTL routed to GDS; the
+Closed: the specification, review table and models; the RTL of commit
+1b73a9b, with every fault found after the previous sign-off mended and
+tested; the testbench (all twelve runs pass); constraints for every mode;
+both levels routed to GDS on the die derived from the mended RTL; the
 partition's sign-off (SIGNOFF PASS); every check of the top's sign-off but
-its mutants bar; flat timing, boundary clock skew, scan shift, power-down,
-BIST, reset and layout-target checks on the routed netlists (`make
-own-checks`); the power intent's load check; the hand-off views.
+its level check; flat timing, boundary clock skew, scan shift,
+power-down, BIST, reset and layout-target checks on the routed netlists
+(`make own-checks`).
 
 Open, sign-off items:
 
-* The top's mutants bar over all modules, in `signoff/pending`: 25 of 30
-  against 26. Its survivors are 4 and 28 (out of reach of a legal input),
-  21 (equal to the RTL in every cycle; its proof did not settle), and 8
-  and 10, which change only timing that no document bounds; 10 was
-  caught before commit 87def4a by the timing of the runs alone
-  (Iksan-BSA testbench, section Mutants). No test was tried for these,
-  since no document states a rule that their timing breaks.
+* The top's whole run after the partition's PASS (see Status).
 
 Open, none of which is a sign-off item:
 
-* The partition's control-logic bar is met by one (15 of 20, bar 14), and
-  one RTL change was enough to move the draw below it before the new
-  tests (Iksan-BSA testbench, section Mutants).
-* With the bench of commit fbe2b2b, `make -C tb cases` caught 17 of its
-  20 broken copies of the RTL. A fast-path answer that is late only while
-  every snoop entry is busy passes the order and power runs, and the new
-  port timing moved two cases off the runs that they name, though other
-  runs still catch both (Iksan-BSA testbench, section Running). The two
-  snoop queue cases added later are caught. Of the other twenty, only the
-  case of the late answer while every snoop entry is busy was judged again
-  with the bench of commit 4464b3b, with the same result.
-* Global routing of the partition ends with 2,978 overflowed tracks, which
-  detailed routing clears with no violation.
-* Hold margins are small: +8.3 ps in the partition's sign-off and
-  +4.7 ps in flat timing at FF.
-* The design is 2.4 times the planned 50,000 instances; the plan's figures
-  are estimates, and the transient buffer is too small a part of the size
-  for its range to matter.
-* Four seeded runs outside the bench's twelve fail: power with
-  `+hold_cr_pct=100` seed 20 and random seeds 9, 11 and 12. Seeds 20 and 9
-  are bench errors against the interface, whose corrections were tried and
-  let mutants through; 12 fails as 9 does. Seed 11 failed on case F2
-  and, with its fix, fails as seed 20 does, on a snoop that waits for an
-  AW of its line. They and the bench's other known weaknesses are listed
-  in the testbench document (section Known weaknesses).
+* The partition's control-logic mutants bar is met with no margin (14 of
+  20, bar 14).
+* `make -C tb cases` catches 20 of its 22 broken copies of the RTL of
+  commit 1b73a9b. A fast-path answer late only while every snoop entry is
+  busy passes its order and power runs, and one late while any snoop entry
+  is in use passes its regs run (Iksan-BSA testbench, section Known
+  weaknesses).
+* Random seed 15, outside the bench's twelve runs, fails on a bench error:
+  the scoreboard takes out of its set a line whose Evict crossed an AC
+  ReadShared, which the agent keeps in S as the interface allows. Seeds 4
+  to 18 but 15, and power seed 20 with `+hold_cr_pct=100`, pass.
+* A SNP_SHARED that follows the COMP_ACK of a read ending in S is answered
+  from the read's entry; only the latency run is known to reach that
+  answer, and the tag pipeline model carries the rule but does not reach
+  it.
+* Hold margins are small: +2.2 ps in flat timing at FF (acc_off mode).
+* The design is 2.5 times the planned 50,000 instances; the plan's figures
+  are estimates.
 
 ## Using the repository
 
@@ -141,24 +132,27 @@ Open, none of which is a sign-off item:
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | one level to that stage, with a timing report in `build/LEVEL/reports` |
 | `make views` | the hand-off views in `build/handoff`: GDS, netlists, parasitics, constraints of every mode, power intent, the top's LEF and Liberty at three corners, and the IR reports of the last sign-off run |
 | `make sram-power-views` | the SRAM Liberty copies without power that the power run needs |
-| `make signoff` | both levels to GDS, then the sign-off command on the partition and the top, the own checks and the hand-off views; it fails if any step fails (3 hours 30 minutes on 8 cores in runs 62 and 63, with the layout already built) |
-| `signoff run signoff/bsa_acc.toml`, then `signoff run signoff/bsa.toml` | sign-off of each level alone |
+| `make signoff` | both levels to GDS, then the sign-off command on the partition and the top (five cores each, `SIGNOFF_CORES`), the own checks and the hand-off views; it fails if any step fails |
+| `signoff run -j 5 signoff/bsa_acc.toml`, then `signoff run -j 5 signoff/bsa.toml` | sign-off of each level alone |
 | `make own-checks` | every check below that the sign-off command does not make, on the routed netlists |
 | `make scan-sim NETLIST_ACC=... NETLIST_TOP=...` | every scan chain traced and shifted on the given netlists |
 | `make power-sim`, `bist-sim`, `xcheck-sim` (with `NETLIST=...` for netlists) | the power-down, BIST and reset simulations |
 | `make flat-timing PARASITICS=spef CORNER=slow`, `make boundary-skew PARASITICS=spef`, `make targets TARGETS_STAGE=6_final` | flat timing across the levels, boundary clock skew, and the layout targets that sign-off does not measure |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make -C tb runs` | every testbench run |
+| `make -C tb cases` | the broken copies of the RTL in `tests/cases`, each of which the bench must fail |
 | `make model` | the two Murphi models (not in CI; needs the `rumur` package) |
 
-In a fresh clone at commit a98ff9a, `.ci/run` (which installs its packages
-and calls `make check`) printed 16 passed, 0 failed, in 18 minutes with
-mutants included; the top's mutants check reads OPEN there, under its
-pending row.
+The landing checks were last run in full by `.ci/run` in a fresh clone of
+commit a98ff9a (16 passed, 0 failed, in 18 minutes); they were not run on
+the current commit.
 
 Sign-off is the installed `signoff` command, which the project needs. The
-synthesis, layout, simulation and equivalence tools, their versions and the
-step each runs are listed in the document Tools, in `tools/`.
+sign-off command uses up to 8 GB for each bench that it compiles, so a run
+is held to five cores on a machine of 48 GB, and two levels are run side
+by side only once the first run's builds are done. The synthesis, layout,
+simulation and equivalence tools, their versions and the step each runs
+are listed in the document Tools, in `tools/`.
 
 ## Documents
 
