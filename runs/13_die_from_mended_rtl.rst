@@ -134,6 +134,13 @@ DRC, LVS                        clean                 clean
 
 The partition's control-logic bar (70%) is met with no margin.
 
+Run 78, a second whole run of the top on the same layout, in the same
+checkout brought to commit ea5c47f after the partition's PASS, ended
+SIGNOFF PASS: setup +74.2 ps at SS, hold +10.7 ps at FF, mutants
+26 of 30 caught over all modules and 17 of 20 caught in control logic, and its level check
+passed on the partition's run 76. Its power at the workload, with the
+partition, is 35.8 mW.
+
 ``make own-checks`` on the routed netlists of runs 74 and 75 passed every
 check: flat timing (setup +44.4 ps at SS, hold +2.2 ps at FF in the
 acc_off mode), boundary clock skew (48.5 ps worst pair at SS, limit

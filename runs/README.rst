@@ -86,6 +86,7 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 75   top, AC slice, routed             1b73a9b  GDS                +44.4     0           +12.3      0         0      1,321 (n)
 76   partition, sign-off (v)           1b73a9b  sign-off           +15.8     0           +12.0      n/a       0      15,787
 77   top, sign-off (v)                 1b73a9b  sign-off           +74.2     0           +10.7      n/a       0      1,302
+78   top, sign-off (w)                 ea5c47f  sign-off           +74.2     0           +10.7      n/a       0      1,302
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -140,7 +141,10 @@ a clean checkout of commit 1b73a9b, the top's started eight minutes after
 the partition's. SIGNOFF PASS at the partition. The top ended SIGNOFF
 FAIL on two checks: its level check ran while the partition's run was
 still going, and its mutants check met its bars (26 of 30, 17 of 20 in
-control logic) but found its pending row stale.
+control logic) but found its pending row stale. (w) A second whole run of the top,
+``signoff run -j 5 --record``, in the checkout of runs 74 to 77 brought
+to commit ea5c47f (``signoff/pending`` emptied), after the partition's
+PASS: SIGNOFF PASS.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
@@ -153,4 +157,4 @@ from a clean checkout (runs 46 to 49), A victim in a low entry, and two
 bench corrections withdrawn (runs 50 and 51) and A snoop that waited for
 the tag write buffer (runs 52 to 63), Faults of the RTL after the third
 sign-off (runs 64 to 69) and Die derived from the mended RTL; fourth
-sign-off (runs 70 to 77).
+sign-off (runs 70 to 78).

@@ -12,7 +12,7 @@ bsa,hold_slack_ns,0.010688
 bsa,max_delays_ns,1.25
 bsa,multicycles,3
 bsa,period_ns,1.25
-bsa,power_mw,1.80293
+bsa,power_mw,35.8165
 bsa,setup_slack_ns,0.074206
 bsa,synth_cells,5145
 bsa,timed_endpoints,15772

@@ -17,7 +17,7 @@ power control and clamps, with the M8 and M9 mesh over it and the
 process-monitor keep-out at the south-west corner. `doc/images` also holds
 the routed partition.
 
-**Status: the partition is signed off; the top's whole run passed every check but two, its level check and a stale pending row, and the top stays open until a whole run after the partition's.**
+**Status: signed off. Both levels of commit 1b73a9b end SIGNOFF PASS (runs 76 and 78).**
 
 The RTL of commit 1b73a9b mends the faults found after the previous
 sign-off (run record "Faults of the RTL after the third sign-off"): a
@@ -36,23 +36,23 @@ Both levels were laid out in a clean checkout of commit 1b73a9b and
 judged by the sign-off command, one run a level on five cores each:
 
 * The partition ended SIGNOFF PASS (run 76).
-* The top ended SIGNOFF FAIL (run 77) on two checks. Its level check ran
-  while the partition's run was still going and so found no run of the
-  partition on that GDS. Its mutants check met both bars (26 of 30 over
-  all modules, 17 of 20 in control logic) and failed only on its pending
-  row, under which nothing failed any more, and commit ea5c47f empties
-  `signoff/pending`. Its 27 other checks passed.
+* The top's first run (run 77) ended SIGNOFF FAIL on two checks. Its
+  level check ran while the partition's run was still going, and its
+  mutants check met both bars but failed on its pending row, under which
+  nothing failed any more; commit ea5c47f empties `signoff/pending`.
+* The top's second whole run (run 78), on the same layout in the same
+  checkout brought to commit ea5c47f after the partition's PASS, ended
+  SIGNOFF PASS: setup +74.2 ps, hold +10.7 ps, mutants 26 of 30 caught over all
+  modules and 17 of 20 caught in control logic.
 * Every own check passed on the routed netlists.
 
-The design is therefore not yet signed off as a whole: a whole run of the
-top on the same layout, after the partition's PASS, is needed. The
-previous RTL was signed off at the partition and stood open at the top on
-its mutants bar (runs 62 and 63).
+The previous RTL was signed off at the partition and stood open at the top
+on its mutants bar (runs 62 and 63).
 
 ## Targets
 
 Layout, sign-off and own-check figures come from the clean checkout of
-commit 1b73a9b (runs 74 to 77 in `runs/`; `runs/signoff.csv` holds the
+commit 1b73a9b (runs 74 to 78 in `runs/`; `runs/signoff.csv` holds the
 figures that the sign-off command recorded). Bench figures come from the
 sign-off command's bench checks of both levels on that RTL; the bench's
 own report of the workload run gives the two phases of the forward
@@ -76,7 +76,7 @@ figures.
 | SLVT share | at most 25% | 0% | `make targets TARGETS_STAGE=6_final` |
 | DRC and LVS | clean | DRC, LVS and routing pass at both levels | `make signoff` |
 | static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.32%, VSS 0.29%; top VDD 0.37%, VSS 0.28% | `make signoff` |
-| power at the workload, TT | | partition 34.0 mW (16.3 mW of it the SRAMs'); the top's own cells 1.8 mW | `make signoff` |
+| power at the workload, TT | | partition 34.0 mW (16.3 mW of it the SRAMs'); top 35.8 mW with the partition | `make signoff` |
 | scan chains | every chain shifts | 8 of 8 chains, 2,982 flops the longest | `make scan-sim` on the routed netlists |
 | four-state power-down and power-up | clamps at value, snoops answered | 14 of 14 checks | `make power-sim NETLIST=...` on the routed netlists |
 | memory BIST on all ten SRAMs | pass | 9 of 9 checks, start refused while busy | `make bist-sim NETLIST=...` |
@@ -93,14 +93,11 @@ Closed: the specification, review table and models; the RTL of commit
 1b73a9b, with every fault found after the previous sign-off mended and
 tested; the testbench (all twelve runs pass); constraints for every mode;
 both levels routed to GDS on the die derived from the mended RTL; the
-partition's sign-off (SIGNOFF PASS); every check of the top's sign-off but
-its level check; flat timing, boundary clock skew, scan shift,
+sign-off of both levels (SIGNOFF PASS); flat timing, boundary clock skew, scan shift,
 power-down, BIST, reset and layout-target checks on the routed netlists
 (`make own-checks`).
 
-Open, sign-off items:
-
-* The top's whole run after the partition's PASS (see Status).
+No sign-off item is open.
 
 Open, none of which is a sign-off item:
 
