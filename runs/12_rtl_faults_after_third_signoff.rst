@@ -179,6 +179,7 @@ Two whole runs were started from fresh clones and stopped on failures.
   ``signoff run signoff/bsa_acc.toml --only slack,electrical``: both
   pass, setup +37.7 ps and hold +10.9 ps, every port buffered.
 
-The sign-off of the RTL of commit 3335818 was made on a die derived again
-from its synthesized area (run record "Die derived from the mended RTL;
-fourth sign-off").
+The mended RTL was signed off at commit 1b73a9b, which also removes a
+spare register of the AC output slice, on a die derived again from its
+synthesized area (run record "Die derived from the mended RTL; fourth
+sign-off").
