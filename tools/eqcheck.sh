@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
 # prove a level's placed netlist equal to its rtl: tools/eqcheck.sh LEVEL [RESULTS]
+# with EQCHECK_FAULT=1 the same job runs on the netlist with one output buffer made an inverter, and passes
+# only when the checker finds the two unequal
 set -euo pipefail
 
 level=$1
 root=$(pwd -P)
 build=$(realpath build)
+fault=${EQCHECK_FAULT:-0}
 work=$build/$level/eqcheck
+[ "$fault" = 1 ] && work=$build/$level/eqcheck-fault
 results=${2:-$build/$level/flow/results/asap7/$level/base}
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
 rm -rf "$work"
@@ -39,6 +43,15 @@ done
 gatesyn ref --top "$level" "${lib_words[@]}" "${boxes[@]}" --remove-port scan_out \
   -o "$work/in/reference.v" --findings "$work/in/reference.found" $SYNTH_SOURCES 2>&1 | tail -3
 
+# an x of the rtl (a read past the end of an array, say) may take any value in the netlist, as the
+# language leaves it free; the job says so only where the reference's findings name one
+golden_x=free
+if grep -q '^x ' "$work/in/reference.found"; then
+  golden_x=dont_care
+  echo "eqcheck.sh: the rtl leaves values free, which the netlist may fill as it likes:"
+  grep '^x ' "$work/in/reference.found" | sed 's/^/  /'
+fi
+
 # placed netlist, with the scan outputs turned into wires
 cat > "$work/write.tcl" <<TCL
 read_db $results/3_place.odb
@@ -54,6 +67,21 @@ head = re.sub(r",\s*scan_out\b", "", head)
 rest = re.sub(r"^(\s*)output (\[\d+:\d+\] )?scan_out;", r"\1wire \2scan_out;", rest, count=1, flags=re.M)
 open(target, "w").write(head + ";" + rest)
 PY
+if [ "$fault" = 1 ]; then
+  python3 - "$work/in/netlist.v" <<'PY'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+pattern = r"^(\s*)BUFx2_ASAP7_75t_([RL]) (output\d+) (\(\.A\(\S+\),\s*\.Y\((?!scan_out)[^)]+\)\);)"
+match = re.search(pattern, text, flags=re.M)
+if not match:
+    sys.exit("eqcheck.sh: no output buffer to change in " + path)
+indent, vt, name, pins = match.groups()
+text = text[:match.start()] + f"{indent}INVx2_ASAP7_75t_{vt} {name} {pins}" + text[match.end():]
+open(path, "w").write(text)
+print(f"eqcheck.sh: output buffer {name} {' '.join(pins.split())} made an inverter")
+PY
+fi
 cp -r "$build/$level/synth/stages" "$work/in/stages"
 
 cat > "$work/job.yaml" <<YAML
@@ -64,7 +92,7 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [$clocks]
 constants: {scan_en: 0}
@@ -80,4 +108,15 @@ $rules
 YAML
 
 cd "$work"
-eqcheck --config job.yaml
+if [ "$fault" != 1 ]; then
+  eqcheck --config job.yaml
+  exit
+fi
+status=0
+eqcheck --config job.yaml || status=$?
+if [ "$status" -eq 1 ]; then
+  echo "eqcheck.sh: the changed netlist was found unequal (exit 1), as it must be"
+  exit 0
+fi
+echo "eqcheck.sh: the changed netlist was not found unequal (exit $status)"
+exit 1

@@ -12,6 +12,8 @@ synthesize = $(GATESYN) $(SYNTH_SCRIPT_FILE) $(1) $(2) $(3)
 
 # $(call prove,LEVEL)
 prove = tools/eqcheck.sh $(1)
+# $(call prove_fault,LEVEL): the same proof on a netlist with one gate changed must fail
+prove_fault = EQCHECK_FAULT=1 tools/eqcheck.sh $(1)
 
 TOOL_COMMANDS := $(GATESYN) laypnr $(EQCHECK) $(POPPY) signoff yosys
 
