@@ -27,7 +27,7 @@ FLOW_INPUTS_bsa := flow/clock_arrival.tcl
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
 .PHONY: $(addprefix repair-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix grt-,$(LEVELS))
 .PHONY: $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS))
-.PHONY: $(addprefix timing-,$(LEVELS)) $(addprefix check-,$(LEVELS)) $(addprefix prove-,$(LEVELS)) abstract-bsa_acc
+.PHONY: $(addprefix timing-,$(LEVELS)) $(addprefix check-,$(LEVELS)) $(addprefix prove-,$(LEVELS)) $(addprefix prove-fault-,$(LEVELS)) abstract-bsa_acc
 MODES_bsa_acc := func scan_shift
 MODES_bsa := func acc_off scan_shift
 
@@ -119,6 +119,10 @@ CHECK_FLOORPLAN_bsa = --lef $(VIEW_FOLDER)/bsa_acc.lef --partition $(call result
 
 $(addprefix prove-,$(LEVELS)): prove-%: place-%
 	$(call prove,$*)
+
+# the same proof on the placed netlist with one gate changed, which must be found unequal
+$(addprefix prove-fault-,$(LEVELS)): prove-fault-%: place-%
+	$(call prove_fault,$*)
 
 # partition views, each corner in a session of its own, from constraints without the input driver,
 # whose delay the model would otherwise carry in every arc; scan_en is left free as in the layout

@@ -32,6 +32,7 @@ step "no unknown output after reset" make --no-print-directory xcheck-sim
 step "partition flow to placement" make place-bsa_acc
 step "partition constraints and placement" make check-bsa_acc
 step "partition netlist equal to the rtl" make prove-bsa_acc
+step "equivalence refuses a changed partition netlist" make prove-fault-bsa_acc
 
 partition_def=build/bsa_acc/flow/results/asap7/bsa_acc/base/3_place.def
 step "early sign-off of the partition" signoff run --out build/signoff/early-bsa_acc signoff/bsa_acc.toml --early "$partition_def"
