@@ -87,6 +87,8 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 76   partition, sign-off (v)           1b73a9b  sign-off           +15.8     0           +12.0      n/a       0      15,787
 77   top, sign-off (v)                 1b73a9b  sign-off           +74.2     0           +10.7      n/a       0      1,302
 78   top, sign-off (w)                 ea5c47f  sign-off           +74.2     0           +10.7      n/a       0      1,302
+79   partition, proof in CI (x)        d02dd35  equivalence        n/a       n/a         n/a        n/a       n/a    n/a
+80   landing checks (y)                3cc47c8  equivalence        n/a       n/a         n/a        n/a       n/a    n/a
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -144,7 +146,11 @@ still going, and its mutants check met its bars (26 of 30, 17 of 20 in
 control logic) but found its pending row stale. (w) A second whole run of the top,
 ``signoff run -j 5 --record``, in the checkout of runs 74 to 77 brought
 to commit ea5c47f (``signoff/pending`` emptied), after the partition's
-PASS: SIGNOFF PASS.
+PASS: SIGNOFF PASS. (x) The landing checks of commit d02dd35 in CI: the
+partition's proof ended INCONCLUSIVE, every other step passed. (y)
+``.ci/run`` in a fresh clone with an empty home folder: 17 of 17 steps
+passed, the partition's proof EQUIVALENT and its fault case NOT
+EQUIVALENT.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
@@ -156,5 +162,6 @@ Partition grid and sign-off of the F1 change (runs 37 to 45), Sign-off
 from a clean checkout (runs 46 to 49), A victim in a low entry, and two
 bench corrections withdrawn (runs 50 and 51) and A snoop that waited for
 the tag write buffer (runs 52 to 63), Faults of the RTL after the third
-sign-off (runs 64 to 69) and Die derived from the mended RTL; fourth
-sign-off (runs 70 to 78).
+sign-off (runs 64 to 69), Die derived from the mended RTL; fourth
+sign-off (runs 70 to 78) and The partition's equivalence proof in the
+landing checks (runs 79 and 80).

@@ -117,6 +117,10 @@ Open, none of which is a sign-off item:
   answer, and the tag pipeline model carries the rule but does not reach
   it.
 * Hold margins are small: +2.2 ps in flat timing at FF (acc_off mode).
+* The partition's equivalence proof answered INCONCLUSIVE, not NOT
+  EQUIVALENT, on a netlist with one AND gate deep in the logic made an OR
+  gate, so a fault there would fail the proof without a counterexample;
+  the landing checks' fault case changes an output buffer instead.
 * The design is 2.5 times the planned 50,000 instances; the plan's figures
   are estimates.
 
@@ -135,14 +139,18 @@ Open, none of which is a sign-off item:
 | `make scan-sim NETLIST_ACC=... NETLIST_TOP=...` | every scan chain traced and shifted on the given netlists |
 | `make power-sim`, `bist-sim`, `xcheck-sim` (with `NETLIST=...` for netlists) | the power-down, BIST and reset simulations |
 | `make flat-timing PARASITICS=spef CORNER=slow`, `make boundary-skew PARASITICS=spef`, `make targets TARGETS_STAGE=6_final` | flat timing across the levels, boundary clock skew, and the layout targets that sign-off does not measure |
+| `make prove-LEVEL`, `make prove-fault-LEVEL` | the placed netlist proved equal to the RTL; the same proof on the netlist with an output buffer made an inverter, which must end unequal |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make -C tb runs` | every testbench run |
 | `make -C tb cases` | the broken copies of the RTL in `tests/cases`, each of which the bench must fail |
 | `make model` | the two Murphi models (not in CI; needs the `rumur` package) |
 
-The landing checks were last run in full by `.ci/run` in a fresh clone of
-commit a98ff9a (16 passed, 0 failed, in 18 minutes); they were not run on
-the current commit.
+The landing checks were last run in full by `.ci/run`, with an empty home
+folder, in a fresh clone of commit 3cc47c8 (17 passed, 0 failed, in 52
+minutes; run 80); later commits change only documents. The partition's
+equivalence proof takes an unknown value of the RTL as free to the netlist
+where synthesis finds one (run record "The partition's equivalence proof
+in the landing checks").
 
 Sign-off is the installed `signoff` command, which the project needs. The
 sign-off command uses up to 8 GB for each bench that it compiles, so a run
