@@ -78,6 +78,7 @@ class Read:
         self.r_done = False
         self.rack_done = False
         self.invalidated = False
+        self.at_once = False
 
 
 class Write:
@@ -289,6 +290,7 @@ class BsaRef:
         st = self._lookup(rd.line)
         if rd.snoop == CLEAN_UNIQUE_AR:
             if st in ('U', 'I'):
+                rd.at_once = True
                 rd.beats = [(None, OKAY)]
                 rd.has_data = True
                 return
@@ -642,6 +644,11 @@ class BsaRef:
             self._fail(f'eviction of line {line:#x} that the shadow tag does not hold')
         if self.has_entry(line) and rd is None and wr is None:
             self._fail(f'eviction of line {line:#x} that has a transient entry')
+        # a CleanUnique answered at once holds its line until its RACK
+        for x in self.reads:
+            if x.at_once and x.line == line and x.r_done and not x.rack_done:
+                self._fail(f'eviction of line {line:#x} after the R of its CleanUnique answered at once'
+                           f' (ID {x.axi_id}) and before its RACK')
         key = set_key(line)
         if self.owed.get(key, 0) > 0:
             self.owed[key] -= 1

@@ -801,6 +801,7 @@ module bsa_acc
   logic                   down_leave;
   logic [TB_ENTRIES-1:0]  entry_data;
   logic [TB_ENTRIES-1:0]  entry_final_shared;
+  logic [TB_ENTRIES-1:0]  entry_unique_update;
   logic [TB_ENTRIES-1:0]  entry_wait_read;
   logic [TB_ENTRIES-1:0]  entry_wait_unique;
   logic [TB_ENTRIES-1:0]  entry_wait_comp;
@@ -951,6 +952,7 @@ module bsa_acc
     .token_entry         (token_entry),
     .entry_parks         (entry_parks),
     .entry_final_shared  (entry_final_shared),
+    .entry_unique_update (entry_unique_update),
     .entry_data          (entry_data),
     .entry_wait_read     (entry_wait_read),
     .entry_wait_unique   (entry_wait_unique),
@@ -1082,6 +1084,7 @@ module bsa_acc
     .snoop_cancel_entry  (snoop_cancel_entry),
     .entry_parks         (entry_parks),
     .entry_final_shared  (entry_final_shared),
+    .entry_unique_update (entry_unique_update),
     .entry_data          (entry_data),
     .entry_retire        (entry_retire),
     .entry_slot          (entry_slot),

@@ -454,9 +454,11 @@ module bsa_tag_bank
           retry = 1'b1;
         end
       end
+      // a line in U is held in RU until the update after RACK, so that no
+      // victim eviction snoops it between the R and the RACK
       TAG_CLEAN_UNIQUE: begin
-        write_want = hit && hit_state == SHADOW_S;
-        write_state = SHADOW_C;
+        write_want = hit && (hit_state == SHADOW_S || hit_state == SHADOW_U);
+        write_state = (hit_state == SHADOW_U) ? SHADOW_RU : SHADOW_C;
       end
       TAG_WRITE: begin
         write_want = hit;

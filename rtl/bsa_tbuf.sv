@@ -168,6 +168,7 @@ module bsa_tbuf
   // entry contents for the channels and the resolver
   output logic [TB_ENTRIES-1:0]                  entry_parks,
   output logic [TB_ENTRIES-1:0]                  entry_final_shared,
+  output logic [TB_ENTRIES-1:0]                  entry_unique_update,
   output logic [TB_ENTRIES-1:0]                  entry_data,
   output logic [TB_ENTRIES-1:0]                  entry_wait_read,
   output logic [TB_ENTRIES-1:0]                  entry_wait_unique,
@@ -209,6 +210,7 @@ module bsa_tbuf
   localparam logic [2:0] DEC_WRITE_DATA = 3'd3;
   localparam logic [2:0] DEC_BRESP = 3'd4;
   localparam logic [2:0] DEC_UPDATED = 3'd5;
+  localparam logic [2:0] DEC_DIRECT_HELD = 3'd6;
 
   typedef enum logic [4:0] {
     HELD,
@@ -234,7 +236,8 @@ module bsa_tbuf
     RESPOND,
     KEEPWAIT,
     SENDKEPT,
-    LEAVING
+    LEAVING,
+    CROSSWACK
   } phase_t;
 
   // lowest set bit
@@ -285,6 +288,8 @@ module bsa_tbuf
   logic [N-1:0]                   w_acked;
   logic [N-1:0]                   ac_wait;
   logic [N-1:0][ENTRY_BITS-1:0]   ac_wait_write;
+  logic [N-1:0]                   cross_open;
+  logic [N-1:0]                   cross_hold;
   logic [N-1:0][ENTRY_BITS-1:0]   pred;
   logic [TB_SNOOP_RESERVE-1:0][SNOOP_ID_BITS-1:0] snoop_id;
   logic [TB_SNOOP_RESERVE-1:0]    snoop_invalid;
@@ -638,7 +643,7 @@ module bsa_tbuf
         pick_state = final_unique[i] ? SHADOW_U : SHADOW_S;
         if (phase[i] == RETRY) begin
           pick_kind = TAG_READ;
-        end else if (kind[i] == KIND_CLEAN_UNIQUE) begin
+        end else if (kind[i] == KIND_CLEAN_UNIQUE && !direct[i]) begin
           pick_kind = TAG_UNIQUE_UPDATE;
         end
       end
@@ -799,14 +804,15 @@ module bsa_tbuf
       retire = 1'b0;
       case (phase[i])
         HELD: retire = dec_held_hit[i] && !dec_victim;
-        DELIVERED: retire = rack_hit[i] && direct[i];
+        DELIVERED: retire = rack_hit[i] && direct[i] && !final_unique[i];
         UPDATE_ISSUED: retire = dec_hit[i] && dec_action == DEC_UPDATED && !(out_pending[i] && !left_hit[i]);
         WACK: retire = wack_hit[i] && !(out_pending[i] && !left_hit[i]);
         LEAVING: retire = left_hit[i];
         CRWAIT: retire = cr_hit[i] && kind[i] == KIND_VICTIM && !(cr_data && was_unique[i]) && !keeping[i]
                        && !crossing[i];
-        DATAOUT: retire = upout_hit[i];
-        RESPOND: retire = rsp_hit[i];
+        DATAOUT: retire = upout_hit[i] && !cross_hold[i];
+        RESPOND: retire = rsp_hit[i] && !cross_hold[i];
+        CROSSWACK: retire = !cross_hold[i];
         default: retire = 1'b0;
       endcase
     end
@@ -835,7 +841,7 @@ module bsa_tbuf
               case (dec_action)
                 DEC_REQUEST: phase[i] <= REQUEST;
                 DEC_RETRY: phase[i] <= RETRY;
-                DEC_DIRECT: phase[i] <= TOKEN;
+                DEC_DIRECT, DEC_DIRECT_HELD: phase[i] <= TOKEN;
                 DEC_WRITE_DATA: phase[i] <= WDATA;
                 default: phase[i] <= BRESP;
               endcase
@@ -869,7 +875,7 @@ module bsa_tbuf
           end
           DELIVERED: begin
             if (rack_hit[i]) begin
-              phase[i] <= ACK;
+              phase[i] <= direct[i] ? UPDATE : ACK;
             end
           end
           UPDATE: begin
@@ -942,6 +948,16 @@ module bsa_tbuf
           SENDKEPT: begin
             if (send_kept_hit[i]) begin
               phase[i] <= DATAOUT;
+            end
+          end
+          DATAOUT: begin
+            if (upout_hit[i]) begin
+              phase[i] <= CROSSWACK;
+            end
+          end
+          RESPOND: begin
+            if (rsp_hit[i]) begin
+              phase[i] <= CROSSWACK;
             end
           end
 
@@ -1031,8 +1047,11 @@ module bsa_tbuf
           if (free_now || pred_hit[i]) begin
             tail[i] <= 1'b0;
           end
-          if (dec_hit[i] && dec_action == DEC_DIRECT) begin
+          if (dec_hit[i] && (dec_action == DEC_DIRECT || dec_action == DEC_DIRECT_HELD)) begin
             direct[i] <= 1'b1;
+          end
+          if (dec_hit[i] && dec_action == DEC_DIRECT_HELD) begin
+            final_unique[i] <= 1'b1;
           end
           if (cancel_hit[i]) begin
             cancel[i] <= 1'b1;
@@ -1084,7 +1103,7 @@ module bsa_tbuf
     end
 
     always_ff @(posedge clk) begin
-      if (dec_hit[i] && dec_action == DEC_REQUEST) begin
+      if (dec_hit[i] && (dec_action == DEC_REQUEST || dec_action == DEC_DIRECT_HELD)) begin
         way[i] <= dec_way;
       end else if (load_snoop) begin
         way[i] <= snoop_alloc_way;
@@ -1111,6 +1130,25 @@ module bsa_tbuf
         ac_wait_write[i] <= request_entry;
       end
     end
+
+    // a ReadShared snoop leaves the line in S, so a snoop entry that a write
+    // crossed stays, pinning the way and parking snoops of the line, until
+    // that write's WACK: the cluster may see no snoop of the line between
+    // B and WACK
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cross_open[i] <= 1'b0;
+      end else if (load_request || load_held || load_snoop) begin
+        cross_open[i] <= 1'b0;
+      end else if (cross_hit[i]) begin
+        cross_open[i] <= 1'b1;
+      end else if (wack_valid && wack_entry == ac_wait_write[i]) begin
+        cross_open[i] <= 1'b0;
+      end
+    end
+
+    assign cross_hold[i] = SNOOP_ENTRY && shared[i]
+                         && (cross_hit[i] || (cross_open[i] && !(wack_valid && wack_entry == ac_wait_write[i])));
 
     if (SNOOP_ENTRY) begin : g_snoop
       always_ff @(posedge clk) begin
@@ -1168,6 +1206,11 @@ module bsa_tbuf
     // COMP_ACK passed on, the line ends in S
     assign entry_final_shared[i] = valid[i] && kind[i] == KIND_READ && !final_unique[i]
                                  && (phase[i] == UPDATE || phase[i] == UPDATE_ISSUED);
+
+    // COMP_ACK passed on, or RACK of one answered at once; a snoop parks
+    // only where the line is held
+    assign entry_unique_update[i] = valid[i] && kind[i] == KIND_CLEAN_UNIQUE
+                                  && (phase[i] == UPDATE || phase[i] == UPDATE_ISSUED);
 
     assign entry_wait_read[i] = valid[i] && phase[i] == WAIT && kind[i] == KIND_READ;
     assign entry_wait_unique[i] = read_unique[i];

@@ -105,6 +105,7 @@ module bsa_xres
   output logic [ENTRY_BITS-1:0]                  snoop_cancel_entry,
   input  logic [TB_ENTRIES-1:0]                  entry_parks,
   input  logic [TB_ENTRIES-1:0]                  entry_final_shared,
+  input  logic [TB_ENTRIES-1:0]                  entry_unique_update,
   input  logic [TB_ENTRIES-1:0]                  entry_data,
   input  logic [TB_ENTRIES-1:0]                  entry_retire,
   input  logic [TB_ENTRIES-1:0][SLOT_BITS-1:0]   entry_slot,
@@ -172,6 +173,7 @@ module bsa_xres
   localparam logic [2:0] DEC_WRITE_DATA = 3'd3;
   localparam logic [2:0] DEC_BRESP = 3'd4;
   localparam logic [2:0] DEC_UPDATED = 3'd5;
+  localparam logic [2:0] DEC_DIRECT_HELD = 3'd6;
 
   // ace read kinds
   localparam logic [1:0] READ_UNIQUE = 2'd1;
@@ -200,6 +202,7 @@ module bsa_xres
   logic [SNOOP_ID_BITS-1:0]    snoop_s3_id;
   logic [TB_ENTRIES-1:0]       snoop_s3_match;
   logic                        snoop_s3_final_shared;
+  logic [TB_ENTRIES-1:0]       snoop_s3_unique_update;
   logic                        snoop_s3_late;
   logic [ENTRY_BITS-1:0]       snoop_s3_late_entry;
 
@@ -503,6 +506,13 @@ module bsa_xres
 
   assign final_shared_hits = snoop_s2_op ? '0 : (snoop_match & entry_final_shared);
 
+  // a CleanUnique entry after COMP_ACK, or after the RACK of one answered at
+  // once, parks a snoop only where the tag holds the line; one that a
+  // SNP_INVALID left in I is answered at once
+  logic [TB_ENTRIES-1:0] unique_update_hits;
+
+  assign unique_update_hits = snoop_match & entry_unique_update;
+
   // lane registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -536,7 +546,8 @@ module bsa_xres
       snoop_s3_op <= snoop_s2_op;
       snoop_s3_addr <= snoop_s2_addr;
       snoop_s3_id <= snoop_s2_id;
-      snoop_s3_match <= snoop_match & ~entry_retire & ~final_shared_hits;
+      snoop_s3_match <= snoop_match & ~entry_retire & ~final_shared_hits & ~unique_update_hits;
+      snoop_s3_unique_update <= unique_update_hits & ~entry_retire;
       snoop_s3_final_shared <= final_shared_hits != '0;
       snoop_s3_late <= victim_last && victim_last_addr == snoop_s2_addr;
       snoop_s3_late_entry <= victim_last_entry;
@@ -596,7 +607,13 @@ module bsa_xres
         CLUSTER_READ: begin
           dec_valid = 1'b1;
           if (cluster_s3_kind == READ_CLEAN_UNIQUE) begin
-            dec_action = result_write[cluster_bank] ? DEC_REQUEST : DEC_DIRECT;
+            if (!result_write[cluster_bank]) begin
+              dec_action = DEC_DIRECT;
+            end else if (result_state[cluster_bank] == SHADOW_U) begin
+              dec_action = DEC_DIRECT_HELD;
+            end else begin
+              dec_action = DEC_REQUEST;
+            end
           end else begin
             dec_held_valid = 1'b1;
             victim_now = result_victim[cluster_bank];
@@ -665,6 +682,9 @@ module bsa_xres
 
   always_comb begin
     known = snoop_s3_match;
+    if (snoop_hit) begin
+      known = known | snoop_s3_unique_update;
+    end
     if (snoop_s3_late) begin
       known = known | decode(snoop_s3_late_entry);
     end

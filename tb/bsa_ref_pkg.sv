@@ -37,6 +37,7 @@ package bsa_ref_pkg;
     bit r_done;
     bit rack_done;
     bit invalidated;
+    bit at_once;
     // write
     int w_beats;
     int w_count;
@@ -433,6 +434,7 @@ package bsa_ref_pkg;
       if (rd.ace == AR_CLEAN_UNIQUE) begin
         count(st == ST_S ? "CleanUnique in S" : st == ST_U ? "CleanUnique in U" : "CleanUnique in I");
         if (st != ST_S) begin
+          rd.at_once = 1;
           rd.r_beats = 1;
           rd.rresp = RESP_OKAY;
           rd.r_known = 0;
@@ -929,6 +931,11 @@ package bsa_ref_pkg;
         fail($sformatf("eviction of line %h that the shadow tag does not hold", line));
       else if (has_entry(line) && rd == null && wr == null)
         fail($sformatf("eviction of line %h that has a transient entry", line));
+      // a CleanUnique answered at once holds its line until its RACK
+      foreach (reads[i])
+        if (reads[i].at_once && reads[i].line == line && reads[i].r_done && !reads[i].rack_done)
+          fail($sformatf("eviction of line %h after the R of its CleanUnique answered at once (ID %0d) and before its RACK",
+                         line, reads[i].axi_id));
       key = set_key(line);
       if (owed.exists(key) && owed[key] > 0) begin
         owed[key]--;

@@ -670,6 +670,108 @@ module bsa_tb;
                      u_monitor.fast_checked - checked, u_monitor.fast_exempt - exempt));
   endtask
 
+  function automatic bit awaits_rack(line_t line);
+    foreach (sb.rack_order[i])
+      if (sb.rack_order[i].line == line)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic release_line(line_t line);
+    foreach (u_home.pending[i])
+      if (u_home.pending[i].line == line)
+        u_home.pending[i].eligible = cycle;
+  endtask
+
+  // A CleanUnique of a line in S sends its request, and a SNP_INVALID of the
+  // line passes it at the home agent, so that it ends in I. Eight reads of
+  // its bank hold entries 0 to 7, and the RACKs of all nine come on
+  // consecutive cycles, those of the first reads ahead of the CleanUnique's.
+  // A SNP_SHARED of the line follows gap cycles after the CleanUnique's
+  // COMP_ACK and finds the line in I. It must be judged against the bound,
+  // so every COMP_ACK behind the CleanUnique's has to leave before it.
+  task automatic fast_after_clean_unique(int gap, int ahead, int tag);
+    longint checked = u_monitor.fast_checked;
+    longint exempt = u_monitor.fast_exempt;
+    line_t line = line_of(2, 210, tag);
+    line_t others[$];
+    longint seen;
+    int entry = -1;
+    int n = 0;
+    u_home.grant_e_pct = 0;
+    fill_line(line, AR_READ_SHARED, 0);
+
+    // eight reads and the CleanUnique wait for their completions
+    u_home.delay_min = 5000;
+    u_home.delay_max = 5000;
+    u_cluster.ack_delay_min = 1000;
+    seen = u_home.n_req;
+    for (int i = 0; i < 8; i++) begin
+      others.push_back(line_of(2, 211 + i, tag));
+      u_cluster.read(others[i], AR_READ_SHARED, i);
+    end
+    while (u_home.n_req < seen + 8 && n < 400) begin
+      @(posedge clk);
+      n++;
+    end
+    u_cluster.read(line, AR_CLEAN_UNIQUE, 8);
+    n = 0;
+    do begin
+      @(negedge clk);
+      n++;
+    end while (!(cpu_req_valid === 1 && cpu_req_ready === 1 && cpu_req_op == 2'(CLEAN_UNIQUE)
+                 && cpu_req_addr == line) && n < 400);
+    if (n >= 400) begin
+      fail($sformatf("no CLEAN_UNIQUE of line %h within 400 cycles", line));
+      return;
+    end
+    entry = cpu_req_id;
+    cpu_takes(line, 1, 2);
+    wait_snoop_answer(line);
+    u_home.delay_min = 0;
+    u_home.delay_max = 0;
+
+    // the reads ahead, then the others once the CleanUnique's R is out
+    for (int i = 0; i < ahead; i++)
+      release_line(others[i]);
+    release_line(line);
+    n = 0;
+    while (!awaits_rack(line) && sb.rack_order.size() < 8 && n < 400) begin
+      @(posedge clk);
+      n++;
+    end
+    for (int i = ahead; i < 8; i++)
+      release_line(others[i]);
+
+    // the agent may hold an R until earlier RACKs come, so the RACKs go once
+    // eight R are in and a later R joins them
+    n = 0;
+    while (sb.rack_order.size() < 8 && n < 400) begin
+      @(posedge clk);
+      n++;
+    end
+    cycles(4);
+    foreach (u_cluster.rack_due[i])
+      u_cluster.rack_due[i] = cycle;
+    u_cluster.ack_delay_min = 0;
+    n = 0;
+    do begin
+      @(negedge clk);
+      n++;
+    end while (!(cpu_rsp_valid === 1 && cpu_rsp_ready === 1 && cpu_rsp_kind == 2'(COMP_ACK)
+                 && cpu_rsp_id == 8'(entry)) && n < 400);
+    if (n >= 400)
+      fail($sformatf("no COMP_ACK of entry %0d within 400 cycles", entry));
+    cpu_takes(line, 0, gap);
+    wait_quiet(4000, "a snoop after the COMP_ACK of a CleanUnique that ended in I");
+    foreach (others[i])
+      u_cluster.drop(others[i]);
+
+    if (u_monitor.fast_checked - checked != 1 || u_monitor.fast_exempt != exempt)
+      fail($sformatf("the fast-path snoop %0d cycles after the COMP_ACK of a CleanUnique: %0d answered within the bound, %0d exempt for contention",
+                     gap, u_monitor.fast_checked - checked, u_monitor.fast_exempt - exempt));
+  endtask
+
   // run: latency
 
   task automatic test_latency();
@@ -714,6 +816,8 @@ module bsa_tb;
 
     buffer_rounds(16, 0, quiet_lines);
     fast_behind_waiting_snoops();
+    fast_after_clean_unique(8, 1, 1360);
+    fast_after_clean_unique(3, 8, 1361);
 
     note($sformatf("fast-path snoops: %0d within the bound, %0d exempt for contention, %0d late, worst %0d cycles",
                    u_monitor.fast_checked, u_monitor.fast_exempt, u_monitor.fast_failed, u_monitor.fast_worst));
@@ -972,6 +1076,16 @@ module bsa_tb;
       fail($sformatf("no %s transfer of line %h within %0d cycles", write ? "AW" : "AR", line, limit));
   endtask
 
+  task automatic wait_r_transfer(int id, int limit = 400);
+    int n = 0;
+    do begin
+      @(negedge clk);
+      n++;
+    end while (!(ace_rvalid === 1 && ace_rready === 1 && ace_rlast === 1 && ace_rid == 6'(id)) && n < limit);
+    if (n >= limit)
+      fail($sformatf("no R of ID %0d within %0d cycles", id, limit));
+  endtask
+
   task automatic wait_b_transfer(int id, int limit = 400);
     int n = 0;
     do begin
@@ -1058,6 +1172,79 @@ module bsa_tb;
     u_cluster.wack_extra = 0;
   endtask
 
+  task automatic wait_ac_valid(line_t line, int limit = 400);
+    int n = 0;
+    do begin
+      @(negedge clk);
+      n++;
+    end while (!(ace_acvalid === 1 && ace_acaddr[43:6] == line) && n < limit);
+    if (n >= limit)
+      fail($sformatf("no AC snoop of line %h within %0d cycles", line, limit));
+  endtask
+
+  task automatic wait_snoop_answer(line_t line, int limit = 400);
+    int n = 0;
+    do begin
+      @(negedge clk);
+      n++;
+    end while (!(cpu_rsp_valid === 1 && cpu_rsp_ready === 1 && cpu_rsp_last === 1 && cpu_rsp_kind == 2'(SNP_RESP)
+                 && sb.snoops.exists(cpu_rsp_id) && sb.snoops[cpu_rsp_id].line == line) && n < limit);
+    if (n >= limit)
+      fail($sformatf("no SNP_RESP of line %h within %0d cycles", line, limit));
+  endtask
+
+  // The AC ReadShared of a SNP_SHARED of a unique line waits with ACREADY
+  // low, and the cluster evicts or writes the line back in the next cycle,
+  // crossing it. ACREADY rises after the B, and WACK comes 60 cycles after
+  // the B.
+  task automatic crossed_before_wack(line_t line, bit evict);
+    u_home.grant_e_pct = 100;
+    u_home.grant_m_pct = 0;
+    fill_line(line, AR_READ_UNIQUE, !evict);
+    u_home.grant_m_pct = 30;
+    u_cluster.ac_ready_pct = 0;
+    u_cluster.wack_extra = 60;
+    @(posedge clk);
+    cpu_takes(line, 0);
+    wait_ac_valid(line);
+    if (evict)
+      u_cluster.evict(line, 1);
+    else
+      u_cluster.write_back(line, 1);
+    wait_b_transfer(1);
+    u_cluster.ac_ready_pct = 100;
+  endtask
+
+  // a SNP_INVALID two cycles after the answer, whose AC snoop must wait for
+  // the WACK
+  task automatic snoop_between_b_and_wack(int n, bit evict);
+    line_t line = cross_line(n);
+    crossed_before_wack(line, evict);
+    wait_snoop_answer(line);
+    cpu_takes(line, 1, 2);
+    wait_quiet(4000, "a snoop between the B and WACK of a crossing write");
+    u_cluster.wack_extra = 0;
+  endtask
+
+  // reads of new lines of the full set from the B on, which may not evict
+  // the line before the WACK
+  task automatic reads_between_b_and_wack(int bank, int set, int tag_base, bit evict);
+    line_t line = line_of(bank, set, tag_base);
+    if (sb.occupancy(set_key(line)) != 0)
+      fail($sformatf("bank %0d set %0d is not empty: %s (bench)", bank, set, sb.set_text(set_key(line))));
+    fill_set(bank, set, 7, tag_base + 1, 0);
+    crossed_before_wack(line, evict);
+    u_cluster.ack_delay_min = 100;
+    for (int t = 0; t < 8; t++) begin
+      u_cluster.read(line_of(bank, set, tag_base + 8 + t), AR_READ_SHARED, 8 + t);
+      cycles(5);
+    end
+    wait_quiet(4000, "reads between the B and WACK of a crossing write");
+    u_cluster.ack_delay_min = 0;
+    u_cluster.wack_extra = 0;
+    probe_set(bank, set, tag_base, 16);
+  endtask
+
   task automatic test_crossing();
     int n = 0;
     quiet_knobs();
@@ -1133,6 +1320,10 @@ module bsa_tb;
     for (int offset = 0; offset <= 5; offset++)
       for (int mode = 0; mode < 6; mode++)
         cross_taken_writeback(n++, offset, mode < 2 ? 0 : mode < 4 ? 2 : 8, mode % 2);
+    for (int mode = 0; mode < 2; mode++)
+      snoop_between_b_and_wack(n++, mode);
+    for (int mode = 0; mode < 2; mode++)
+      reads_between_b_and_wack(mode * 2, 124 + mode, 1500, mode);
     note("crossing: writes and snoops beside RACK and WACK done");
     end_checks(1, 1);
     require("snoop waits for WriteBack beats", 4);
@@ -1221,6 +1412,7 @@ module bsa_tb;
       victim_write_before_wack(k, 216 + k, k % 2);
     for (int k = 0; k < 18; k++)
       victim_taken_writeback(k % 4, 220 + k, k / 3, k % 3 == 0 ? 0 : k % 3 == 1 ? 2 : 8);
+    clean_unique_beside_victims(1, 244, 1400);
     end_checks(1, 1);
     require("victim eviction", 64);
     require("victim write-back", 16);
@@ -1464,6 +1656,36 @@ module bsa_tb;
     wait_quiet(8000, "a victim eviction crossed before its AC snoop is presented");
     u_cluster.wack_extra = 0;
     probe_set(bank, set, 890, 9);
+  endtask
+
+  // A CleanUnique of a line in U, which the cluster holds SharedClean, is
+  // answered at once in a full set of plain lines, and the cluster holds its
+  // RACK for 300 cycles. From the R on, a read of a new line of the set comes
+  // every 10 cycles. The line may not be a victim before that RACK, so the
+  // reads take the other ways or wait.
+  task automatic clean_unique_beside_victims(int bank, int set, int tag_base);
+    line_t line = line_of(bank, set, tag_base);
+    if (sb.occupancy(set_key(line)) != 0)
+      fail($sformatf("bank %0d set %0d is not empty: %s (bench)", bank, set, sb.set_text(set_key(line))));
+    fill_set(bank, set, 7, tag_base + 1, 0);
+    u_home.grant_e_pct = 100;
+    u_home.grant_m_pct = 0;
+    fill_line(line, AR_READ_UNIQUE, 0);
+    u_home.grant_e_pct = 0;
+    u_home.grant_m_pct = 30;
+    u_cluster.share_silently(line);
+    u_cluster.ack_delay_min = 300;
+    @(posedge clk);
+    u_cluster.read(line, AR_CLEAN_UNIQUE, 9);
+    wait_r_transfer(9);
+
+    for (int t = 0; t < 9; t++) begin
+      u_cluster.read(line_of(bank, set, tag_base + 8 + t), AR_READ_SHARED, 10 + t);
+      cycles(10);
+    end
+    wait_quiet(8000, "reads beside a CleanUnique answered at once");
+    u_cluster.ack_delay_min = 0;
+    probe_set(bank, set, tag_base, 17);
   endtask
 
   // run: order

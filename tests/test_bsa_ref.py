@@ -251,6 +251,23 @@ def test_clean_unique_in_unique_state_answers_at_once():
     assert ref.idle()
 
 
+@pytest.mark.parametrize('victim', [3, 4])
+def test_clean_unique_answered_at_once_holds_its_line_until_rack(victim):
+    ref = m.BsaRef()
+    lines = [line_in(1, 9, t) for t in range(9)]
+    for n, line in enumerate(lines[:8]):
+        fill(ref, line, entry=n)
+    ref.ar(1, addr(lines[3]), m.CLEAN_UNIQUE_AR)
+    ref.r(1, 0, m.OKAY, 1)
+    ref.ar(0, addr(lines[8]), m.READ_SHARED)
+    if victim == 3:
+        with pytest.raises(m.Mismatch, match='before its RACK'):
+            ref.ac(addr(lines[victim]), m.AC_CLEAN_INVALID)
+    else:
+        ref.ac(addr(lines[victim]), m.AC_CLEAN_INVALID)
+        assert ref.state(lines[victim]) == 'I'
+
+
 @pytest.mark.parametrize('home_serves_read_first', [False, True])
 def test_snoop_crossing_read_both_home_orders(home_serves_read_first):
     ref = m.BsaRef()
