@@ -278,8 +278,9 @@ holder. A CleanUnique is an exception: in state U it is answered at once
 with one OKAY beat, and in state I (the line was invalidated before it
 arrived) with one OKAY beat and no request, the line staying in I, so that
 the cluster reads the line again. A snoop of the line that arrives after
-such a CleanUnique has been looked up waits until its RACK, so that any AC
-snoop of the line follows RACK.
+such a CleanUnique has been looked up waits until its RACK, and in state U
+also until the tag update that follows RACK, so that any AC snoop of the
+line follows RACK.
 
 A completion kind that the table does not list for the request (DATA_M for
 RD_SHARED, a data completion for CLEAN_UNIQUE, COMP for a read, any
@@ -288,7 +289,12 @@ error. It is counted in PROTOCOL_ERRORS, its beats are taken and dropped,
 and the entry keeps waiting.
 
 The agent sends COMP_ACK with the entry number after the cluster's RACK for
-that read. The entry is then free. Lines of one ACE read ID leave on R in
+that read. The entry stays until the read's tag update, which follows
+COMP_ACK; a snoop of the line that needs an AC snoop and arrives before
+then waits for the entry. A snoop that needs none is answered at once
+(a SNP_SHARED of a line that ends in S with shared=1, and any snoop of a
+line that a SNP_INVALID ordered ahead of a CLEAN_UNIQUE left in I with
+shared=0). Lines of one ACE read ID leave on R in
 the order of their AR transfers. To keep that order from deadlocking two
 agents, a read is sent on ``cpu_req`` only when every older read of the same
 ACE ID has received its data. Reads of different IDs overlap freely, and R
@@ -350,6 +356,10 @@ edge 6). Contention is any of these:
 * ``cpu_rsp_ready`` low, or another response valid on ``cpu_rsp``, in edges
   1 to 6
 * another snoop accepted in the three edges before
+* an earlier snoop that waited for a transient entry, an AR or an AW of
+  its own line and is ready to be looked up again in the cycle after this
+  snoop's handshake (edges 0 to 1), since the oldest ready snoop is looked
+  up first
 * more unanswered snoops that need an AC snoop than there are snoop entries
 * an AR or AW of the snoop's line that the ACE port accepted in an earlier
   cycle and has not yet looked up, since the snoop may be looked up after it
@@ -408,6 +418,9 @@ snoop, victim eviction entry holding   answered from the entry's data as for a
 dirty data, no COMP yet                WriteBack entry, which is cancelled
 snoop, snoop entry (AC snoop           does not occur (one snoop per line)
 outstanding)
+snoop, snoop entry whose AC            the snoop waits for that WACK, since the
+ReadShared a write crossed, after its  line is still in S and its AC snoop may
+SNP_RESP and before that write's WACK  not come between the write's B and WACK
 AW while an AC snoop of the same line  the AW is taken at once and answered with B
 is outstanding (a snoop entry, or a    OKAY without a request, because the cluster
 victim eviction entry before its CR    may hold its CR response until that B; a
@@ -479,7 +492,10 @@ line on ``cpu_req`` with its own entry number, and on COMP sends WB_DATA
 with the data. Otherwise no request is sent and data from the cluster is
 dropped, since data of a line in S has already passed to the home agent. A
 way whose line has a transient entry or a snoop in flight is never chosen
-as a victim; when every way of the set is so held, the read waits. The read
+as a victim; when every way of the set is so held, the read waits. A
+CleanUnique answered at once in state U holds its way until the tag update
+after its RACK, and a snoop whose AC ReadShared a write crossed holds its
+way until that write's WACK. The read
 then takes the freed way. A read's entry and a snoop count as in flight
 until their COMP_ACK or SNP_RESP has been transferred on ``cpu_rsp``, a
 snoop only for reads that the ACE port accepts in the cycle of its

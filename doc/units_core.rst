@@ -168,12 +168,14 @@ Kind                    Phases
 ======================  ===================================================================
 read                    lookup, (retry), request, wait, delivered, ack, update, leaving
 CleanUnique             lookup, request, wait, token, delivered, ack, update, leaving; or
-                        lookup, token, delivered when answered without a request
+                        lookup, token, delivered when answered without a request, and then
+                        update in state U
 WriteBack               lookup, W data, request, wait, WB data, WB out, WACK, leaving; B
                         leaves once the W beats are in. S, I, Evict or a crossed AC snoop:
                         B, WACK
 victim                  held, AC, CR, CD or keep, request, wait, WB data, WB out, leaving
-snoop                   AC, CR, CD or keep, data out; or respond when CR has no data
+snoop                   AC, CR, CD or keep, data out; or respond when CR has no data; then
+                        cross WACK after a ReadShared that a write crossed
 ======================  ===================================================================
 
 =============  ===============================================================================
@@ -200,6 +202,7 @@ AC             AC, then the CR response
 CD             the CD beats
 keep           W beats of a crossing WriteBack, which stand in for missing CR data
 respond        SNP_RESP without data
+cross WACK     the WACK of the last write that crossed the entry's AC ReadShared
 =============  ===============================================================================
 
 COMP_ACK of a read is sent after RACK, and the update is issued once
@@ -207,15 +210,21 @@ COMP_ACK has been passed to the CPU port. Until the update the way stays
 in R, RS, RU or C, which no victim choice takes, so no AC snoop of a victim
 eviction reaches the cluster between R and RACK. A CleanUnique answered
 without a request holds back a snoop of its line from its decision until
-RACK, so that the snoop's AC snoop follows RACK. After the update the
+RACK, so that the snoop's AC snoop follows RACK. In state U its lookup also
+writes RU, and the entry writes U back by an update after RACK, so that no
+victim choice takes the way before RACK. After the update the
 COMP_ACK beat pins the way until it is credited. A SNP_SHARED that the home
 agent sends after COMP_ACK of a read whose line ends in S is answered at
 once with shared=1 and writes nothing, although the way may still be in R,
 RS or RU. Its answer pins the way whose tag matched, as for any snoop
 answered shared. The resolver notes such an entry when the snoop moves into
 S3, so a snoop that was in S2 when the COMP_ACK was passed on still parks.
-Any other snoop that the home agent sends after COMP_ACK parks on the entry
-until its update has decided, and then sees the final state. The entry
+A snoop after COMP_ACK of a CleanUnique, or after RACK of one answered at
+once, parks on the entry only when the tag holds the line (C, RU or U); one
+that finds the line in I, where a SNP_INVALID ordered ahead of the request
+left it, is answered at once with shared=0. Any other snoop that the home
+agent sends after COMP_ACK parks on the entry until its update has decided,
+and then sees the final state. The entry
 leaves with the update if the COMP_ACK beat has been credited by then, and
 otherwise waits in the leaving phase. A read's ARID order is kept by a
 predecessor pointer: an entry
@@ -247,7 +256,10 @@ next cycle and never waits in the port unseen. A write that crosses an
 entry whose AC snoop has not yet been passed on gets its B at once, and the
 AC snoop then waits for that write's WACK, because the cluster may see no
 snoop of the line between B and WACK. A later crossing write of the line
-takes the wait over.
+takes the wait over. After an AC ReadShared the line stays in S, so a snoop
+entry that a write crossed stays after its SNP_RESP, in cross WACK, until
+that write's WACK. Its pin keeps the way from victim choice, and a later
+snoop of the line parks on it.
 
 Updates and retries are offered to the resolver from a register, and B
 from another, so neither the pick among the entries nor the head of the
@@ -289,7 +301,8 @@ snoop meets an entry that waits (W beats,  the snoop parks on that entry and is 
 CR, CD or kept W beats of a victim, a      when the entry has moved on
 read with its data before its update, a
 CleanUnique answered at once before its
-RACK)
+RACK or its update, a snoop entry in
+cross WACK)
 SNP_SHARED meets a read whose COMP_ACK     SNP_RESP shared 1 at once, without an AC snoop and
 has been passed to the CPU port and whose  without a write
 line ends in S
