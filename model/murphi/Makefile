@@ -17,7 +17,7 @@ expect_FixEarlyWriteResponse := deadlock
 # FixUpdateAfterRack fails only together with FixAckBeforeUpdate, and
 # FixWriteHold only with two sets, so neither is run here
 PIPELINE_FAULTS := FixVictimRecheck FixSnoopRematch FixSharedPin FixCleanUniquePin FixAckBeforeUpdate \
-  FixPinUntilAckSent FixPinUntilAnswerSent
+  FixPinUntilAckSent FixPinUntilAnswerSent FixDirectHold FixCrossWack FixUniqueUpdateHit
 
 expect_FixVictimRecheck := R3: AR or AW issued over an entry of its line
 expect_FixSnoopRematch := R3: snoop misses an entry of its line
@@ -26,6 +26,9 @@ expect_FixCleanUniquePin := victim snoop sent before the RACK of its line
 expect_FixAckBeforeUpdate := no victim eviction ahead of a COMP_ACK of its line
 expect_FixPinUntilAckSent := no victim eviction ahead of a COMP_ACK of its line
 expect_FixPinUntilAnswerSent := no victim eviction ahead of a SNP_RESP of its line
+expect_FixDirectHold := no AC snoop of a line between R and RACK
+expect_FixCrossWack := no AC snoop of a line between B and WACK
+expect_FixUniqueUpdateHit := snoop parked after COMP_ACK with no AC snoop to send
 
 .PHONY: all messages pipeline faults clean
 .SECONDARY:

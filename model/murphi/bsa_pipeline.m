@@ -23,6 +23,9 @@ const
   FixAckBeforeUpdate: true;
   FixPinUntilAckSent: true;
   FixPinUntilAnswerSent: true;
+  FixDirectHold: true;
+  FixCrossWack: true;
+  FixUniqueUpdateHit: true;
 
 type
   SetIndex: 0 .. SetCount - 1;
@@ -60,7 +63,9 @@ type
     AcSnoop,     -- AC snoop to send, or sent and waiting for CR
     Respond,     -- snoop entry with its answer to send
     Held,        -- victim reservation
-    Leaving      -- done, its last response still in the CPU port
+    Leaving,     -- done, its last response still in the CPU port
+    BSent,       -- write that crossed an AC snoop, B sent, waiting for WACK
+    CrossWack    -- snoop entry past its SNP_RESP, waiting for the WACK of a crossing write
   };
 
   EntryState: record
@@ -106,6 +111,7 @@ type
     late: boolean;
     lateEntry: Entry;
     finalShared: boolean;
+    uniqueUpdate: boolean;
     word: Word;
     pin: array [Way] of boolean;
   end;
@@ -160,6 +166,7 @@ var
   awKind: AwKind;
   awMatch: boolean;
   awEntry: boolean;
+  awCross: boolean;
   awFresh: boolean;
   headsSame: boolean;
   lastIssue: LastIssue;
@@ -251,6 +258,61 @@ function EntryOn(l: Line): boolean;
 begin
   for e: Entry do
     if entries[e].valid & entries[e].kind != KindReserve & entries[e].line = l then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- an AW of the line crosses an AC snoop to send or outstanding
+function AcOut(e: Entry): boolean;
+begin
+  return entries[e].valid & (entries[e].kind = KindSnoop | entries[e].kind = KindVictim)
+       & entries[e].phase = AcSnoop;
+end;
+
+function AcOutOn(l: Line): boolean;
+begin
+  for e: Entry do
+    if AcOut(e) & entries[e].line = l then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function WriteWaits(l: Line): boolean;
+begin
+  for e: Entry do
+    if entries[e].valid & entries[e].kind != KindReserve & entries[e].line = l & !AcOut(e) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function Crossed(e: Entry): boolean;
+begin
+  return entries[e].valid & entries[e].kind = KindWriteBack & entries[e].phase = BSent;
+end;
+
+-- an AC snoop of the line now would reach the cluster between R and RACK,
+-- or between B and WACK
+function RackPending(l: Line): boolean;
+begin
+  for e: Entry do
+    if entries[e].valid & (entries[e].kind = KindRead | entries[e].kind = KindCleanUnique)
+       & entries[e].line = l & (entries[e].phase = Delivered | entries[e].phase = Immediate) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function WackPending(l: Line): boolean;
+begin
+  for e: Entry do
+    if Crossed(e) & entries[e].line = l then
       return true;
     end;
   end;
@@ -357,7 +419,7 @@ begin
   switch entries[e].kind
   case KindRead, KindCleanUnique:
     return entries[e].phase = Delivered | entries[e].phase = Update | entries[e].phase = UpdateIssued
-         | entries[e].phase = Ack;
+         | entries[e].phase = Ack | entries[e].phase = Immediate;
   case KindWriteBack:
     return entries[e].phase = WaitW | entries[e].phase = WbData | entries[e].phase = Lookup;
   case KindVictim:
@@ -523,6 +585,7 @@ begin
   undefine awKind;
   awMatch := false;
   awEntry := false;
+  awCross := false;
   awFresh := false;
   headsSame := false;
   lastIssue := IssuedNone;
@@ -544,6 +607,7 @@ var
   nextArFresh: boolean;
   nextAwMatch: boolean;
   nextAwEntry: boolean;
+  nextAwCross: boolean;
   nextAwFresh: boolean;
   nextSame: boolean;
   readStuck: boolean;
@@ -582,6 +646,9 @@ var
   snoopSlot: QueueIndex;
   clusterPick: boolean;
   pickAr: boolean;
+  readReady: boolean;
+  writeReady: boolean;
+  crossPick: boolean;
   entryPick: boolean;
   entryOp: Entry;
   issueWrite: boolean;
@@ -598,7 +665,8 @@ begin
   nextArEntry := arValid & EntryOn(arLine);
   nextArMatch := nextArEntry | (arValid & SnoopAhead(arLine, true));
   nextArFresh := arValid;
-  nextAwEntry := awValid & EntryOn(awLine);
+  nextAwEntry := awValid & WriteWaits(awLine);
+  nextAwCross := awValid & AcOutOn(awLine);
   nextAwMatch := nextAwEntry | (awValid & SnoopAhead(awLine, false));
   nextAwFresh := awValid;
   nextSame := arValid & awValid & arLine = awLine;
@@ -626,6 +694,16 @@ begin
       for e: Entry do
         if s2.match[e] & FinalShared(e) then
           nextS3.finalShared := true;
+        end;
+      end;
+    end;
+    -- a snoop after the COMP_ACK of a CleanUnique parks only on a held line
+    nextS3.uniqueUpdate := false;
+    if FixUniqueUpdateHit & s2.op = OpSnoop then
+      for e: Entry do
+        if s2.match[e] & entries[e].valid & entries[e].kind = KindCleanUnique
+           & (entries[e].phase = Update | entries[e].phase = UpdateIssued) then
+          nextS3.uniqueUpdate := true;
         end;
       end;
     end;
@@ -673,22 +751,26 @@ begin
 
   clusterPick := false;
   pickAr := false;
-  if !snoopPick then
-    blocked := lastValid & lastEvict & FixVictimRecheck;
-    if !blocked & arValid & arFresh & !arMatch & !(lastIssue = IssuedAw & headsSame)
-       & !(FixVictimRecheck & AllocationAhead(arLine))
-       & Room() then
-      clusterPick := true;
-      pickAr := true;
-    elsif !blocked & awValid & awFresh & !awMatch & !(lastIssue = IssuedAr & headsSame)
-       & !(FixVictimRecheck & AllocationAhead(awLine))
-       & Room() then
-      clusterPick := true;
-    end;
+  crossPick := false;
+  blocked := lastValid & lastEvict & FixVictimRecheck;
+  readReady := !blocked & arValid & arFresh & !arMatch & !(lastIssue = IssuedAw & headsSame)
+             & !(FixVictimRecheck & AllocationAhead(arLine))
+             & Room();
+  writeReady := !blocked & awValid & awFresh & !awMatch & !(lastIssue = IssuedAr & headsSame)
+              & !(FixVictimRecheck & AllocationAhead(awLine))
+              & Room();
+  -- a crossing AW needs no lookup, so a snoop does not hold it back
+  if readReady then
+    clusterPick := !snoopPick;
+    pickAr := !snoopPick;
+  elsif writeReady & awCross then
+    crossPick := true;
+  elsif writeReady then
+    clusterPick := !snoopPick;
   end;
 
   entryPick := false;
-  if !snoopPick & !clusterPick then
+  if !snoopPick & !clusterPick & !crossPick then
     for e: Entry do
       if !entryPick & entries[e].valid then
         if entries[e].phase = Update then
@@ -719,7 +801,7 @@ begin
       if readStuck | (clusterPick & pickAr) then
         queue[q].behindRead := false;
       end;
-      if writeStuck | (clusterPick & !pickAr) then
+      if writeStuck | (clusterPick & !pickAr) | crossPick then
         queue[q].behindWrite := false;
       elsif awValid & awFresh & !awEntry & Room() & awLine = queue[q].line
             & (queue[q].status = QueuePark
@@ -811,7 +893,19 @@ begin
       entries[held].phase := Held;
     end;
   end;
-  if !clusterPick then
+  if crossPick then
+    request := LowestFree();
+    entries[request].valid := true;
+    entries[request].kind := KindWriteBack;
+    entries[request].phase := BSent;
+    entries[request].line := awLine;
+    entries[request].cancel := false;
+    entries[request].pinned := false;
+    awValid := false;
+    undefine awLine;
+    undefine awKind;
+    lastIssue := IssuedAw;
+  elsif !clusterPick then
     lastIssue := IssuedNone;
   end;
 
@@ -881,15 +975,25 @@ begin
         known[s3.lateEntry] := true;
       end;
       for e: Entry do
-        if entries[e].valid & entries[e].kind != KindReserve & entries[e].line = s3.line then
+        if entries[e].valid & entries[e].kind != KindReserve & entries[e].line = s3.line & !Crossed(e) then
           assert "R3: snoop misses an entry of its line" known[e];
         end;
       end;
       for e: Entry do
         if known[e] & entries[e].valid & SnoopParks(e)
-           & !(s3.finalShared & entries[e].kind = KindRead) then
+           & !(s3.finalShared & entries[e].kind = KindRead)
+           & !(s3.uniqueUpdate & !hit & entries[e].kind = KindCleanUnique) then
           park := true;
           parkEntry := e;
+        end;
+      end;
+      -- past a COMP_ACK, a line that ends in I, or in S for SNP_SHARED, needs
+      -- neither an AC snoop nor a wait
+      for e: Entry do
+        if known[e] & entries[e].valid & (entries[e].phase = Update | entries[e].phase = UpdateIssued)
+           & ((entries[e].kind = KindRead & entries[e].final = TagS & !s3.invalid)
+              | (entries[e].kind = KindCleanUnique & !hit)) then
+          assert "snoop parked after COMP_ACK with no AC snoop to send" !park;
         end;
       end;
       if !park then
@@ -924,6 +1028,8 @@ begin
           end;
         end;
       else
+        assert "no AC snoop of a line between R and RACK" !RackPending(s3.line);
+        assert "no AC snoop of a line between B and WACK" !WackPending(s3.line);
         e2 := FreeSnoopEntry();
         entries[e2].valid := true;
         entries[e2].kind := KindSnoop;
@@ -982,6 +1088,8 @@ begin
             error "victim snoop sent before the COMP_ACK of its line";
           end;
         end;
+        assert "no AC snoop of a line between R and RACK" !RackPending(decVictimLine);
+        assert "no AC snoop of a line between B and WACK" !WackPending(decVictimLine);
         entries[s3.held].kind := KindVictim;
         entries[s3.held].phase := AcSnoop;
         entries[s3.held].line := decVictimLine;
@@ -1015,6 +1123,15 @@ begin
           decWord.tag := s3.line;
           decWord.state := TagC;
         end;
+      elsif FixDirectHold & hit & eff[hitWay].state = TagU then
+        -- answered at once, the way held in RU until the update after RACK
+        entries[s3.entry].phase := Immediate;
+        entries[s3.entry].way := hitWay;
+        entries[s3.entry].pinned := true;
+        decWrite := true;
+        decWay := hitWay;
+        decWord.tag := s3.line;
+        decWord.state := TagRU;
       else
         entries[s3.entry].phase := Immediate;
       end;
@@ -1041,13 +1158,22 @@ begin
         decWay := entries[s3.entry].way;
         decWord.tag := s3.line;
         decWord.state := entries[s3.entry].final;
+      elsif entries[s3.entry].pinned then
+        assert "update finds its way reserved"
+          eff[entries[s3.entry].way].state = TagRU & eff[entries[s3.entry].way].tag = s3.line;
+        decWrite := true;
+        decWay := entries[s3.entry].way;
+        decWord.tag := s3.line;
+        decWord.state := TagU;
       elsif hit & (eff[hitWay].state = TagC | (!FixCleanUniquePin & eff[hitWay].state = TagS)) then
         decWrite := true;
         decWay := hitWay;
         decWord.tag := s3.line;
         decWord.state := TagU;
       end;
-      if !FixAckBeforeUpdate then
+      if entries[s3.entry].kind = KindCleanUnique & entries[s3.entry].pinned then
+        FreeEntry(s3.entry);
+      elsif !FixAckBeforeUpdate then
         entries[s3.entry].phase := Ack;
       elsif port[s3.line].kind = PortAck then
         entries[s3.entry].phase := Leaving;
@@ -1126,6 +1252,7 @@ begin
   arFresh := nextArFresh & arValid;
   awMatch := nextAwMatch;
   awEntry := nextAwEntry;
+  awCross := nextAwCross;
   awFresh := nextAwFresh & awValid;
   headsSame := nextSame;
   if !arValid then
@@ -1135,6 +1262,7 @@ begin
   if !awValid then
     awMatch := false;
     awEntry := false;
+    awCross := false;
   end;
 end;
 
@@ -1152,6 +1280,20 @@ end;
 function WriteBefore(l: Line): boolean;
 begin
   return awValid & awFresh & awLine = l & !awEntry & Room();
+end;
+
+-- the cluster sends the WACK of a crossing write before its next AR or AW
+function WackOwed(): boolean;
+begin
+  return exists e: Entry do Crossed(e) end;
+end;
+
+-- a CleanUnique of a unique line only while the cluster holds no other
+-- line and has no AC snoop of the line to answer
+function UniqueCleanAllowed(l: Line): boolean;
+begin
+  return !AcOutOn(l)
+       & forall m: Line do m = l | (cluster[m] = ClusterI & !clusterBusy[m]) end;
 end;
 
 function LineEnabled(a: LineAction; l: Line): boolean;
@@ -1173,13 +1315,16 @@ begin
   case ActResponseSent:
     return port[l].kind != PortNone;
   case ActReadShared:
-    return !arValid & cluster[l] = ClusterI & !clusterBusy[l];
-  case ActReadUnique, ActCleanUnique:
-    return !arValid & cluster[l] = ClusterS & !clusterBusy[l];
+    return !arValid & !WackOwed() & cluster[l] = ClusterI & !clusterBusy[l];
+  case ActReadUnique:
+    return !arValid & !WackOwed() & cluster[l] = ClusterS & !clusterBusy[l];
+  case ActCleanUnique:
+    return !arValid & !WackOwed() & !clusterBusy[l]
+         & (cluster[l] = ClusterS | (cluster[l] = ClusterU & UniqueCleanAllowed(l)));
   case ActWriteBack:
-    return !awValid & cluster[l] = ClusterU & !clusterBusy[l];
+    return !awValid & !WackOwed() & cluster[l] = ClusterU & !clusterBusy[l];
   case ActEvict:
-    return !awValid & cluster[l] != ClusterI & !clusterBusy[l];
+    return !awValid & !WackOwed() & cluster[l] != ClusterI & !clusterBusy[l] & !AcOutOn(l);
   case ActDrop:
     return cluster[l] != ClusterI & !clusterBusy[l];
   end;
@@ -1246,6 +1391,7 @@ begin
     awFresh := false;
     awMatch := false;
     awEntry := false;
+    awCross := false;
     clusterBusy[l] := true;
   case ActDrop:
     cluster[l] := ClusterI;
@@ -1276,7 +1422,7 @@ begin
   case ActCompAck:
     return entries[e].phase = Ack & FixUpdateAfterRack;
   case ActWack:
-    return entries[e].phase = BOnly;
+    return entries[e].phase = BOnly | entries[e].phase = BSent;
   case ActCrClean:
     return entries[e].phase = AcSnoop;
   case ActCrData:
@@ -1338,13 +1484,22 @@ begin
     if entries[e].pinned then
       port[m].way := entries[e].way;
     end;
-    FreeEntry(e);
+    -- the line stays in S, so the entry keeps its pin until the WACK of a
+    -- write that crossed its ReadShared
+    if FixCrossWack & entries[e].pinned & WackPending(m) then
+      entries[e].phase := CrossWack;
+    else
+      FreeEntry(e);
+    end;
   case ActWBeats:
     entries[e].phase := Request;
   case ActRack:
     if entries[e].phase = Delivered & FixAckBeforeUpdate then
       entries[e].phase := Ack;
     elsif entries[e].phase = Delivered then
+      entries[e].phase := Update;
+    elsif entries[e].phase = Immediate & entries[e].pinned then
+      clusterBusy[entries[e].line] := false;
       entries[e].phase := Update;
     else
       clusterBusy[entries[e].line] := false;
@@ -1369,7 +1524,12 @@ begin
     m := entries[e].line;
     clusterBusy[m] := false;
     cluster[m] := ClusterI;
-    if port[m].kind = PortWbData then
+    for f: Entry do
+      if entries[f].valid & entries[f].phase = CrossWack & entries[f].line = m then
+        FreeEntry(f);
+      end;
+    end;
+    if port[m].kind = PortWbData & entries[e].phase = BOnly then
       entries[e].phase := Leaving;
     else
       FreeEntry(e);
@@ -1463,8 +1623,9 @@ end;
 
 -- a CleanUnique waiting for COMP may share its line with a snoop or a
 -- victim entry, and so may a read that has only its COMP_ACK left to send.
--- A read of a held line shares it with a snoop entry until its completion.
--- Every other entry owns its line.
+-- A read of a held line shares it with a snoop entry until its completion,
+-- and a crossing write with the entry whose AC snoop it crossed. Every
+-- other entry owns its line.
 invariant "one entry per line"
   forall l: Line do
     forall a: Entry do
@@ -1475,6 +1636,7 @@ invariant "one entry per line"
         | entries[a].kind = KindCleanUnique | entries[b].kind = KindCleanUnique
         | entries[a].phase = Ack | entries[b].phase = Ack
         | (ReadOut(a) & entries[b].kind = KindSnoop) | (ReadOut(b) & entries[a].kind = KindSnoop)
+        | Crossed(a) | Crossed(b)
         | entries[a].line != l | entries[b].line != l
       end
     end
@@ -1500,6 +1662,10 @@ invariant "reserved way belongs to a read entry"
           entries[e].valid & entries[e].kind = KindRead & entries[e].line = TrueTag(s, w)
           & entries[e].phase != Lookup & entries[e].phase != Retry & entries[e].phase != RetryIssued
           & entries[e].way = w
+        end
+      | exists e: Entry do
+          entries[e].valid & entries[e].kind = KindCleanUnique & entries[e].pinned
+          & entries[e].line = TrueTag(s, w) & entries[e].way = w
         end
     end
   end;
@@ -1549,6 +1715,43 @@ cover "victim candidate pinned by a response in the CPU port"
     & (TrueState(SetOf(l), port[l].way) = TagS | TrueState(SetOf(l), port[l].way) = TagU)
     & TrueTag(SetOf(l), port[l].way) = l
   end;
+
+cover "way held by a CleanUnique answered at once"
+  exists e: Entry do
+    entries[e].valid & entries[e].kind = KindCleanUnique & entries[e].pinned & entries[e].phase = Update
+  end;
+
+cover "snoop parked on a CleanUnique answered at once"
+  exists q: QueueIndex do
+    queue[q].status = QueuePark & !queue[q].waitSnoopEntry
+    & entries[queue[q].waitEntry].valid & entries[queue[q].waitEntry].kind = KindCleanUnique
+    & entries[queue[q].waitEntry].pinned
+  end;
+
+cover "write crossing an AC snoop between B and WACK"
+  exists a: Entry do exists b: Entry do
+    entries[a].valid & entries[a].phase = BSent & AcOut(b) & entries[a].line = entries[b].line
+  end end;
+
+cover "snoop entry kept until WACK"
+  exists e: Entry do entries[e].valid & entries[e].phase = CrossWack end;
+
+cover "snoop parked on a snoop entry kept until WACK"
+  exists q: QueueIndex do
+    queue[q].status = QueuePark & !queue[q].waitSnoopEntry
+    & entries[queue[q].waitEntry].valid & entries[queue[q].waitEntry].phase = CrossWack
+  end;
+
+cover "snoop answered at once behind a CleanUnique update"
+  exists q: QueueIndex do exists e: Entry do
+    queue[q].status = QueueAnswer & entries[e].valid & entries[e].kind = KindCleanUnique
+    & (entries[e].phase = Update | entries[e].phase = UpdateIssued) & entries[e].line = queue[q].line
+  end end;
+
+cover "snoop answered shared at once behind a read update"
+  exists q: QueueIndex do exists e: Entry do
+    queue[q].status = QueueAnswer & FinalShared(e) & entries[e].line = queue[q].line
+  end end;
 
 liveness "everything drains"
   !s2.valid & !s3.valid & !arValid & !awValid
