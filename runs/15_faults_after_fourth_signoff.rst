@@ -72,11 +72,11 @@ into the entry phase registers::
 
 It also showed max slew misses of up to 18.2 ps on the snoop queue's
 address register. Commit 6225148 puts the new phase last, so every earlier
-phase keeps its code. Runs 83 and 84 laid out both levels of that commit
+phase keeps its code. Runs 82 and 83 laid out both levels of that commit
 (``make final-bsa NUM_CORES=8``):
 
 =========================  ====================  ====================  ====================
-Figure                     Partition (run 81)    Partition (run 83)    Top (run 84)
+Figure                     Partition (run 81)    Partition (run 82)    Top (run 83)
 =========================  ====================  ====================  ====================
 setup, SS                  -6.8 ps               +46.6 ps              +84.5 ps
 hold                       +5.2 ps               +11.3 ps              +10.3 ps
@@ -85,7 +85,7 @@ global route overflow      2,224                 434                   0
 router violations          0                     0                     0
 =========================  ====================  ====================  ====================
 
-``make own-checks`` on the routed netlists of runs 83 and 84 passed every
+``make own-checks`` on the routed netlists of runs 82 and 83 passed every
 check: flat timing (setup +56.6 ps at SS, hold +11.3 ps at FF), boundary
 clock skew (means 1.9 ps apart at SS and 8.0 ps at FF, worst pair 24.8 ps), the layout targets (53.9% at the start,
 62.9% as placed), all eight scan chains, and the power, reset and BIST
@@ -93,3 +93,13 @@ simulations.
 
 Sign-off
 --------
+
+Runs 84 and 85 judge the layout of runs 82 and 83 with ``signoff run -j 5
+--record``, one level each, the top's started 22 minutes after the
+partition's. The lock, size, placement, structure, design, grid,
+crossings, LVS, equivalence, RTL, electrical, parasitics, slack, corners
+and macros checks of the partition passed, and at the top the same checks
+but RTL and, besides, the routing, clocks, exceptions, constraint and SDC
+checks. The bench, gate-level, coverage, mutants, power, DRC, IR and level
+checks had not ended when this record was written, so neither run has a
+verdict yet.

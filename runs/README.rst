@@ -89,6 +89,11 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 78   top, sign-off (w)                 ea5c47f  sign-off           +74.2     0           +10.7      n/a       0      1,302
 79   partition, proof in CI (x)        d02dd35  equivalence        n/a       n/a         n/a        n/a       n/a    n/a
 80   landing checks (y)                3cc47c8  equivalence        n/a       n/a         n/a        n/a       n/a    n/a
+81   partition, phase order (z)        (z)      GDS                -6.8      -12.4       +5.2       2,224     0      n/a
+82   partition, holds, routed          6225148  GDS                +46.6     0           +11.3      434       0      15,628 (n)
+83   top, holds, routed                6225148  GDS                +84.5     0           +10.3      0         0      1,326 (n)
+84   partition, sign-off (aa)          6225148  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
+85   top, sign-off (aa)                6225148  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -150,7 +155,11 @@ PASS: SIGNOFF PASS. (x) The landing checks of commit d02dd35 in CI: the
 partition's proof ended INCONCLUSIVE, every other step passed. (y)
 ``.ci/run`` in a fresh clone with an empty home folder: 17 of 17 steps
 passed, the partition's proof EQUIVALENT and its fault case NOT
-EQUIVALENT.
+EQUIVALENT. (z) The tree of commit 6225148 with the snoop entry's
+new phase encoded before the leaving phase, which changed that phase's
+codes; the flow's final report, with max slew up to 18.2 ps over its limit. (aa) ``signoff run -j 5 --record``
+in the working checkout, not ended when the table was written; every
+check that had ended passed, slack among them.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
@@ -163,5 +172,6 @@ from a clean checkout (runs 46 to 49), A victim in a low entry, and two
 bench corrections withdrawn (runs 50 and 51) and A snoop that waited for
 the tag write buffer (runs 52 to 63), Faults of the RTL after the third
 sign-off (runs 64 to 69), Die derived from the mended RTL; fourth
-sign-off (runs 70 to 78) and The partition's equivalence proof in the
-landing checks (runs 79 and 80).
+sign-off (runs 70 to 78), The partition's equivalence proof in the
+landing checks (runs 79 and 80) and Faults of the RTL after the fourth
+sign-off (runs 81 to 85).

@@ -10,74 +10,67 @@ hardened partition `bsa_acc` on the switched supply VDDA with ten SRAMs.
 
 ![Routed top level bsa](doc/images/bsa_routed.png)
 
-The picture is the routed top of commit 1b73a9b (run 75), made by `make
+The picture is the routed top of commit 6225148 (run 83), made by `make
 pictures`: the partition `u_acc` fills the die between the south strip of
 ACE buffers and clamps and the north band of the CPU port, register port,
 power control and clamps, with the M8 and M9 mesh over it and the
 process-monitor keep-out at the south-west corner. `doc/images` also holds
 the routed partition.
 
-**Status: signed off. Both levels of commit 1b73a9b end SIGNOFF PASS (runs 76 and 78).**
+**Status: not signed off. The RTL of commit 6225148 is laid out at both levels and passes every own check; its sign-off runs had not ended when this was written. The last sign-off, SIGNOFF PASS at both levels (runs 76 and 78), judged the RTL of commit 1b73a9b, which has the faults below.**
 
-The RTL of commit 1b73a9b mends the faults found after the previous
-sign-off (run record "Faults of the RTL after the third sign-off"): a
-crossing WriteBack answered by a CR without data, AC snoops between a
-response and its RACK or WACK, a deadlock of a read behind a later
-SNP_INVALID of its set, CD beats of a CR with Error never taken, snoop
-answers lost across a partition reset, CleanUnique with the line's
-length refused, a crossing WriteBack not taken while reads held the
-entries, fast-path snoops held past six cycles, WriteBacks forwarded at
-8.5 GB/s, and smaller faults. The die was derived again from the mended
-RTL's synthesized area (255.204 x 196.29 um), and the AC output slice lost
-a spare register that could never load (run record "Die derived from the
-mended RTL; fourth sign-off").
+The RTL of commit 6225148 mends three faults found after the previous
+sign-off (run record "Faults of the RTL after the fourth sign-off"): an AC
+snoop of a victim eviction between the R and RACK of a CleanUnique answered
+at once, an AC snoop of a line between the B and WACK of a write that
+crossed its AC ReadShared, and fast-path snoops after the COMP_ACK of a
+CleanUnique that waited for its tag update. Each has a bench test that
+fails on the RTL of commit 736d828, and the tag pipeline model carries the
+three rules.
 
-Both levels were laid out in a clean checkout of commit 1b73a9b and
-judged by the sign-off command, one run a level on five cores each:
-
-* The partition ended SIGNOFF PASS (run 76).
-* The top's first run (run 77) ended SIGNOFF FAIL on two checks. Its
-  level check ran while the partition's run was still going, and its
-  mutants check met both bars but failed on its pending row, under which
-  nothing failed any more; commit ea5c47f empties `signoff/pending`.
-* The top's second whole run (run 78), on the same layout in the same
-  checkout brought to commit ea5c47f after the partition's PASS, ended
-  SIGNOFF PASS: setup +74.2 ps, hold +10.7 ps, mutants 26 of 30 caught over all
-  modules and 17 of 20 caught in control logic.
-* Every own check passed on the routed netlists.
-
-The previous RTL was signed off at the partition and stood open at the top
-on its mutants bar (runs 62 and 63).
+Both levels of commit 6225148 were laid out with `make final-bsa
+NUM_CORES=8` (runs 82 and 83; the flow's final reports give setup +46.6 ps
+and hold +11.3 ps at the partition, +84.5 ps and +10.3 ps at the top) and
+judged by `signoff run -j 5 --record`, one run a level, the top's started
+22 minutes after the partition's (runs 84 and 85). Every check that had
+ended when this was written passed: at the partition lock, size,
+placement, structure, design, grid, crossings, LVS, equivalence, RTL,
+electrical, parasitics, slack, corners and macros, and at the top the same
+but RTL, with routing, clocks, exceptions, constraint and SDC checks. The bench, gate-level, coverage, mutants,
+power, DRC, IR and level checks were still running, so neither level has
+a verdict. `make own-checks` passed every check on the routed netlists.
 
 ## Targets
 
-Layout, sign-off and own-check figures come from the clean checkout of
-commit 1b73a9b (runs 74 to 78 in `runs/`; `runs/signoff.csv` holds the
-figures that the sign-off command recorded). Bench figures come from the
-sign-off command's bench checks of both levels on that RTL; the bench's
-own report of the workload run gives the two phases of the forward
-figures.
+Layout and own-check figures come from runs 82 and 83 of commit 6225148,
+in the build of the working checkout. The sign-off figures in the table
+are those of runs 76 and 78 on the RTL of commit 1b73a9b, since the
+sign-off runs of commit 6225148 had not ended (`runs/signoff.csv` holds
+what the sign-off command recorded). Bench figures come from `make -C tb
+runs` on commit 6225148 and equal those of the sign-off command's bench
+checks on commit 1b73a9b; the bench's own report of the workload run gives
+the two phases of the forward figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | partition +15.8 ps, top +74.2 ps | `make signoff` |
 | hold at SS, TT and FF | >= 0 | partition +12.0 ps, top +10.7 ps (both at FF) | `make signoff` |
-| timing across the levels, flat | >= 0 | setup +44.4 ps (SS), hold +29.0 ps (SS) and +2.2 ps (FF), worst of the three modes | `make flat-timing PARASITICS=spef` |
-| clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 20.2 ps (SS) and 19.6 ps (FF) apart, worst pair 48.5 ps | `make boundary-skew PARASITICS=spef` |
+| timing across the levels, flat | >= 0 | setup +56.6 ps (SS), hold +25.4 ps (SS) and +11.3 ps (FF), worst of the three modes | `make flat-timing PARASITICS=spef` |
+| clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 1.9 ps (SS) and 8.0 ps (FF) apart, worst pair 24.8 ps | `make boundary-skew PARASITICS=spef` |
 | cfg_clk, scan shift | 100 MHz each | met in every mode at both levels | `make signoff` |
 | fast-path snoop latency | at most 6 cycles | 6 | bench run `latency` |
 | forward toward the home agent | 12.8 GB/s | 12.80 GB/s (WriteBack stream; 17.07 GB/s with half of the dirty lines taken by snoop) | bench run `workload` |
 | forward toward the cluster | 12.8 GB/s | 12.80 GB/s beside WriteBacks | bench run `workload` |
 | tag accesses per bank and busy cycle | 1.0 | 1.000 | bench run `workload` |
-| instances | about 50,000 (12,000 VDD, 38,000 VDDA) | 122,934 cells and 10 SRAMs: 9,260 VDD, 113,674 VDDA | `make targets TARGETS_STAGE=6_final` |
-| outline | 1.3 to 1 at 54% | 255.204 x 196.29 um (1.300), 53.8% at synthesis, 63.2% routed | `make targets TARGETS_STAGE=6_final` |
+| instances | about 50,000 (12,000 VDD, 38,000 VDDA) | 120,641 cells and 10 SRAMs: 9,411 VDD, 111,230 VDDA | `make targets TARGETS_STAGE=6_final` |
+| outline | 1.3 to 1 at 54% | 255.204 x 196.29 um (1.300), 53.9% at synthesis, 62.9% routed | `make targets TARGETS_STAGE=6_final` |
 | keep-out 25 x 25 um, south-west | no cells, no wire below M8 | 0 cells, 0 wires, 0 vias at either level | `make targets TARGETS_STAGE=6_final` |
-| signal layers | M1 to M7; M8, M9 power | 1,361,729 signal wires and 1,337,909 vias on M1 to M7 | `make targets TARGETS_STAGE=6_final` |
+| signal layers | M1 to M7; M8, M9 power | 1,380,783 signal wires and 1,351,303 vias on M1 to M7 | `make targets TARGETS_STAGE=6_final` |
 | SLVT share | at most 25% | 0% | `make targets TARGETS_STAGE=6_final` |
 | DRC and LVS | clean | DRC, LVS and routing pass at both levels | `make signoff` |
 | static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.32%, VSS 0.29%; top VDD 0.37%, VSS 0.28% | `make signoff` |
 | power at the workload, TT | | partition 34.0 mW (16.3 mW of it the SRAMs'); top 35.8 mW with the partition | `make signoff` |
-| scan chains | every chain shifts | 8 of 8 chains, 2,982 flops the longest | `make scan-sim` on the routed netlists |
+| scan chains | every chain shifts | 8 of 8 chains, 2,988 flops the longest | `make scan-sim` on the routed netlists |
 | four-state power-down and power-up | clamps at value, snoops answered | 14 of 14 checks | `make power-sim NETLIST=...` on the routed netlists |
 | memory BIST on all ten SRAMs | pass | 9 of 9 checks, start refused while busy | `make bist-sim NETLIST=...` |
 | no control output unknown after reset | none | 5 of 5 checks, no output of the top unknown | `make xcheck-sim NETLIST=...` |
@@ -90,33 +83,34 @@ estimates, as the sign-off command notes for timing, power and IR drop.
 ## Closed and open
 
 Closed: the specification, review table and models; the RTL of commit
-1b73a9b, with every fault found after the previous sign-off mended and
+6225148, with every fault found after the previous sign-off mended and
 tested; the testbench (all twelve runs pass); constraints for every mode;
-both levels routed to GDS on the die derived from the mended RTL; the
-sign-off of both levels (SIGNOFF PASS); flat timing, boundary clock skew, scan shift,
+both levels routed to GDS; flat timing, boundary clock skew, scan shift,
 power-down, BIST, reset and layout-target checks on the routed netlists
 (`make own-checks`).
 
-No sign-off item is open.
+Open sign-off item: the sign-off runs of both levels of commit 6225148
+(runs 84 and 85) had not ended; the checks that had ended all passed. No
+row stands in `signoff/pending`, since no check has failed.
 
 Open, none of which is a sign-off item:
 
-* The partition's control-logic mutants bar is met with no margin (14 of
-  20, bar 14).
-* `make -C tb cases` catches 20 of its 22 broken copies of the RTL of
-  commit 1b73a9b. A fast-path answer late only while every snoop entry is
-  busy passes its order and power runs, and one late while any snoop entry
-  is in use passes its regs run (Iksan-BSA testbench, section Known
-  weaknesses).
+* The partition's control-logic mutants bar was met with no margin on the
+  RTL of commit 1b73a9b (14 of 20, bar 14).
+* `make -C tb cases` caught 20 of its 22 broken copies of the RTL of
+  commit 1b73a9b; it was not run on the RTL of commit 6225148. A fast-path
+  answer late only while every snoop entry is busy passes its order and
+  power runs, and one late while any snoop entry is in use passes its regs
+  run (Iksan-BSA testbench, section Known weaknesses).
 * Random seed 15, outside the bench's twelve runs, fails on a bench error:
   the scoreboard takes out of its set a line whose Evict crossed an AC
   ReadShared, which the agent keeps in S as the interface allows. Seeds 4
   to 18 but 15, and power seed 20 with `+hold_cr_pct=100`, pass.
-* A SNP_SHARED that follows the COMP_ACK of a read ending in S is answered
-  from the read's entry; only the latency run is known to reach that
-  answer, and the tag pipeline model carries the rule but does not reach
-  it.
-* Hold margins are small: +2.2 ps in flat timing at FF (acc_off mode).
+* The fast-path assertion of the bench does not exempt a snoop behind an
+  earlier snoop looked up again ahead of it, which the interface counts as
+  contention; a run that met it would fail as a bench error.
+* The tag pipeline model restricts the cluster to reach the three new rules
+  within five minutes (Tag pipeline model, section Left out).
 * The partition's equivalence proof answered INCONCLUSIVE, not NOT
   EQUIVALENT, on a netlist with one AND gate deep in the logic made an OR
   gate, so a fault there would fail the proof without a counterexample;
@@ -147,7 +141,10 @@ Open, none of which is a sign-off item:
 
 The landing checks were last run in full by `.ci/run`, with an empty home
 folder, in a fresh clone of commit 3cc47c8 (17 passed, 0 failed, in 52
-minutes; run 80); later commits change only documents. The partition's
+minutes; run 80). On commit 6225148 the partition's proof (EQUIVALENT),
+its fault case (NOT EQUIVALENT), the reference model's tests and the
+twelve bench runs were run alone in the working checkout; the whole set
+was not run there, as the sign-off runs held the machine's memory. The partition's
 equivalence proof takes an unknown value of the RTL as free to the netlist
 where synthesis finds one (run record "The partition's equivalence proof
 in the landing checks").
