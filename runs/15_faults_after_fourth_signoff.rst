@@ -96,10 +96,11 @@ Sign-off
 
 Runs 84 and 85 judge the layout of runs 82 and 83 with ``signoff run -j 5
 --record``, one level each, the top's started 22 minutes after the
-partition's. The lock, size, placement, structure, design, grid,
-crossings, LVS, equivalence, RTL, electrical, parasitics, slack, corners
-and macros checks of the partition passed, and at the top the same checks
-but RTL and, besides, the routing, clocks, exceptions, constraint and SDC
-checks. The bench, gate-level, coverage, mutants, power, DRC, IR and level
-checks had not ended when this record was written, so neither run has a
-verdict yet.
+partition's. About four and a half hours into each run, every check that
+had ended had passed: at the partition lock, size, placement, structure,
+design, grid, crossings, LVS, equivalence, RTL, electrical, parasitics,
+slack, corners, macros, exceptions, constraint, clocks, SDC and power, and
+at the top the same but power, with routing and coverage. The bench,
+gate-level, mutants, DRC and IR checks, the partition's routing and
+coverage, and the top's power and level checks had not ended when this
+record was written, so neither run has a verdict.

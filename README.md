@@ -33,12 +33,14 @@ NUM_CORES=8` (runs 82 and 83; the flow's final reports give setup +46.6 ps
 and hold +11.3 ps at the partition, +84.5 ps and +10.3 ps at the top) and
 judged by `signoff run -j 5 --record`, one run a level, the top's started
 22 minutes after the partition's (runs 84 and 85). Every check that had
-ended when this was written passed: at the partition lock, size,
-placement, structure, design, grid, crossings, LVS, equivalence, RTL,
-electrical, parasitics, slack, corners and macros, and at the top the same
-but RTL, with routing, clocks, exceptions, constraint and SDC checks. The bench, gate-level, coverage, mutants,
-power, DRC, IR and level checks were still running, so neither level has
-a verdict. `make own-checks` passed every check on the routed netlists.
+ended when this was written (about four and a half hours into each
+run) passed: at the partition lock, size, placement, structure, design,
+grid, crossings, LVS, equivalence, RTL, electrical, parasitics, slack,
+corners, macros, exceptions, constraint, clocks, SDC and power checks, and
+at the top the same but power, with routing and coverage checks. The
+bench, gate-level, mutants, DRC and IR checks, the partition's routing and
+coverage, the top's power and level check were still running, so neither
+level has a verdict. `make own-checks` passed every check on the routed netlists.
 
 ## Targets
 
