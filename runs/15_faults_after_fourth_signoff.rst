@@ -103,4 +103,26 @@ slack, corners, macros, exceptions, constraint, clocks, SDC and power, and
 at the top the same but power, with routing and coverage. The bench,
 gate-level, mutants, DRC and IR checks, the partition's routing and
 coverage, and the top's power and level checks had not ended when this
-record was written, so neither run has a verdict.
+record was written.
+
+The top's run then ended SIGNOFF FAIL, with 22 checks passed (setup
++87.9 ps, hold +9.4 ps)::
+
+  ERROR bench        0 of 1 items passed, 10703 s
+          error run: make had not finished after 60 minutes (patience = 3 triples every time-out)
+  ERROR gatesim      0 of 2 items passed, 9898 s
+  ERROR mutants      1 of 2 items passed, 14542 s
+  ERROR power        0 of 1 items passed, 4999 s
+  ERROR ir           0 of 1 items passed, 4999 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail bsa_acc: no run of its own has judged this GDS; see 'signoff help levels'
+  ERROR goals        0 of 3 items passed, 0 s
+
+Each of the five stopped checks waited for a simulator build of the bench
+or of a netlist, which had not finished in the command's time-out while
+both runs, the model checker and bench builds shared 15 cores and 47 GB
+(available memory fell to zero for a moment). The goals check then found
+no bench figures, and the level check ran while the partition's run was
+still going. No check failed on a figure of the design. The fix is a
+whole run of each level with nothing else on the machine, the top after
+the partition's verdict.

@@ -93,7 +93,7 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 82   partition, holds, routed          6225148  GDS                +46.6     0           +11.3      434       0      15,628 (n)
 83   top, holds, routed                6225148  GDS                +84.5     0           +10.3      0         0      1,326 (n)
 84   partition, sign-off (aa)          6225148  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
-85   top, sign-off (aa)                6225148  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
+85   top, sign-off (ab)                6225148  sign-off           +87.9     0           +9.4       n/a       0      1,326
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -159,7 +159,10 @@ EQUIVALENT. (z) The tree of commit 6225148 with the snoop entry's
 new phase encoded before the leaving phase, which changed that phase's
 codes; the flow's final report, with max slew up to 18.2 ps over its limit. (aa) ``signoff run -j 5 --record``
 in the working checkout, not ended when the table was written; every
-check that had ended passed, slack among them.
+check that had ended passed, slack among them. (ab) ``signoff run -j 5 --record``
+beside run 84: SIGNOFF FAIL, its bench, gate-level, mutants, power and IR
+checks stopped on simulator builds past the time-out, and its level check
+ran before run 84 had ended.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11

@@ -1,22 +1,17 @@
 name,figure,value
-bsa,bench_ace_fwd_gbps,12.8
-bsa,bench_cpu_fwd_gbps,12.8
-bsa,bench_fast_snoop_worst_cycles,6
-bsa,bench_tag_ops_per_bank_cycle,1
-bsa,cell_area_um2,1302.17
+bsa,cell_area_um2,1325.95
 bsa,core_area_um2,50094
 bsa,die_area_um2,50094
 bsa,excepted_endpoints,914
 bsa,exceptions,20
-bsa,hold_slack_ns,0.010688
+bsa,hold_slack_ns,0.009422
 bsa,max_delays_ns,1.25
 bsa,multicycles,3
 bsa,period_ns,1.25
-bsa,power_mw,35.8165
-bsa,setup_slack_ns,0.074206
+bsa,setup_slack_ns,0.087926
 bsa,synth_cells,5145
-bsa,timed_endpoints,15772
-bsa,wire_length_um,41156
+bsa,timed_endpoints,15773
+bsa,wire_length_um,41523.5
 bsa_acc,bench_ace_fwd_gbps,12.8
 bsa_acc,bench_cpu_fwd_gbps,12.8
 bsa_acc,bench_fast_snoop_worst_cycles,6

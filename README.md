@@ -17,7 +17,7 @@ power control and clamps, with the M8 and M9 mesh over it and the
 process-monitor keep-out at the south-west corner. `doc/images` also holds
 the routed partition.
 
-**Status: not signed off. The RTL of commit 6225148 is laid out at both levels and passes every own check; its sign-off runs had not ended when this was written. The last sign-off, SIGNOFF PASS at both levels (runs 76 and 78), judged the RTL of commit 1b73a9b, which has the faults below.**
+**Status: not signed off. The RTL of commit 6225148 is laid out at both levels and passes every own check; the top's sign-off run ended SIGNOFF FAIL on simulator builds past the command's time-out, with no check failed on a figure of the design, and the partition's run had not ended when this was written. The last sign-off, SIGNOFF PASS at both levels (runs 76 and 78), judged the RTL of commit 1b73a9b, which has the faults below.**
 
 The RTL of commit 6225148 mends three faults found after the previous
 sign-off (run record "Faults of the RTL after the fourth sign-off"): an AC
@@ -32,15 +32,16 @@ Both levels of commit 6225148 were laid out with `make final-bsa
 NUM_CORES=8` (runs 82 and 83; the flow's final reports give setup +46.6 ps
 and hold +11.3 ps at the partition, +84.5 ps and +10.3 ps at the top) and
 judged by `signoff run -j 5 --record`, one run a level, the top's started
-22 minutes after the partition's (runs 84 and 85). Every check that had
-ended when this was written (about four and a half hours into each
-run) passed: at the partition lock, size, placement, structure, design,
-grid, crossings, LVS, equivalence, RTL, electrical, parasitics, slack,
-corners, macros, exceptions, constraint, clocks, SDC and power checks, and
-at the top the same but power, with routing and coverage checks. The
-bench, gate-level, mutants, DRC and IR checks, the partition's routing and
-coverage, the top's power and level check were still running, so neither
-level has a verdict. `make own-checks` passed every check on the routed netlists.
+22 minutes after the partition's (runs 84 and 85). The top's run ended SIGNOFF FAIL
+(run 85): its 22 other checks passed, setup +87.9 ps and hold +9.4 ps
+among them, but the bench, gate-level, mutants, power and IR checks stopped
+because their simulator builds had not finished after 60 minutes on a
+machine shared by both runs and other builds, the goals check then had no
+bench figures, and the level check ran before the partition's run had
+ended. No check failed on a figure of the design. The partition's run
+(run 84) had passed every check that had ended, power among them, and its
+bench, gate-level, mutants, DRC and IR checks were still running. The next
+work is a whole run of each level alone, the top after the partition. `make own-checks` passed every check on the routed netlists.
 
 ## Targets
 
@@ -91,9 +92,12 @@ both levels routed to GDS; flat timing, boundary clock skew, scan shift,
 power-down, BIST, reset and layout-target checks on the routed netlists
 (`make own-checks`).
 
-Open sign-off item: the sign-off runs of both levels of commit 6225148
-(runs 84 and 85) had not ended; the checks that had ended all passed. No
-row stands in `signoff/pending`, since no check has failed.
+Open sign-off item: neither level of commit 6225148 has a sign-off
+verdict. The top's run (run 85) ended SIGNOFF FAIL on simulator builds that
+did not finish within the command's time-out and on a level check made
+before the partition's run ended; the partition's run (run 84) had not
+ended. No row stands in `signoff/pending`, since no check failed on a
+figure of the design.
 
 Open, none of which is a sign-off item:
 
