@@ -30,19 +30,12 @@ $(BUILD)/files.f: $(SOURCES) $(ROOT)/tb/bench.json
 	mkdir -p $(BUILD)
 	printf '%s\n' $(SOURCES) > $@
 
-# $(call build,FOLDER) builds FOLDER/obj/bsa_tb from FOLDER/files.f. The
-# bench's tasks end up in one C++ file of about 17 MB, which takes longer at
-# -O1 than all the rest, so files above 4 MB are compiled without optimization.
+# $(call build,FOLDER) builds FOLDER/obj/bsa_tb from FOLDER/files.f
 define build
 verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --top-module bsa_tb \
   --output-groups $(JOBS) --output-split-cfuncs 1000 -Mdir $(1)/obj -f $(1)/files.f -o bsa_tb \
   > $(1)/verilate.log 2>&1 \
-&& ( cd $(1)/obj && for name in $$(find . -name '*.cpp' -size +4M | sed 's#^\./##; s#\.cpp$$##'); do \
-       if grep -q "^  $$name \\\\$$" Vbsa_tb_classes.mk; then \
-         sed -i "/^  $$name \\\\$$/d" Vbsa_tb_classes.mk; echo "VM_CLASSES_SLOW += $$name" >> Vbsa_tb_classes.mk; \
-       fi; \
-     done \
-     && $(MAKE) -f Vbsa_tb.mk -j $(JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(1)/verilate.log 2>&1 )
+&& $(MAKE) -C $(1)/obj -f Vbsa_tb.mk -j $(JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(1)/verilate.log 2>&1
 endef
 
 $(BUILD)/obj/bsa_tb: $(BUILD)/files.f

@@ -3071,6 +3071,10 @@ module bsa_tb;
 
   // run: sequence
 
+  bit test_started;
+  bit test_done;
+  int test_seed;
+
   initial begin
     string name;
     int seed;
@@ -3079,6 +3083,7 @@ module bsa_tb;
       name = "random";
     void'($value$plusargs("seed=%d", seed));
     test_name = name;
+    test_seed = seed;
     seed_random(seed * 1000 + name.len());
     rst_n = 0;
     cfg_rst_n = 0;
@@ -3088,20 +3093,16 @@ module bsa_tb;
     scan_en = 0;
     scan_in = '0;
     note($sformatf("test %s seed %0d clk period %0.3f ns", name, seed, period / 1ns));
-    power_on_reset();
-    case (name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "crossing": test_crossing();
-      "sets": test_sets();
-      "order": test_order();
-      "backpressure": test_backpressure();
-      "resets": test_resets();
-      "power": test_power();
-      "regs": test_regs();
-      "random": random_traffic(30000, 1, seed % 3 == 0);
-      default: fail($sformatf("unknown test %s", name));
-    endcase
+    if (!(name inside {"workload", "latency", "crossing", "sets", "order", "backpressure", "resets", "power",
+                       "regs", "random"})) begin
+      fail($sformatf("unknown test %s", name));
+      test_done = 1;
+    end
+    else begin
+      power_on_reset();
+      test_started = 1;
+    end
+    wait (test_done);
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -3109,6 +3110,89 @@ module bsa_tb;
       $error("test %s failed with %0d errors", name, errors);
     end
     $finish;
+  end
+
+  // each test runs in a process of its own, since the tasks are inlined and one process holding
+  // every test compiles into a single function too large for the C++ compiler to build in time
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "latency") begin
+      test_latency();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "crossing") begin
+      test_crossing();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "sets") begin
+      test_sets();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "order") begin
+      test_order();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "power") begin
+      test_power();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "regs") begin
+      test_regs();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      random_traffic(30000, 1, test_seed % 3 == 0);
+      test_done = 1;
+    end
   end
 
 endmodule
