@@ -194,8 +194,7 @@ $(BUILD)/views/%_no_power.lib: scripts/sram_power_views.py
 # every level from its sources to GDS, the sign-off command on each, the project's own checks on the
 # routed netlists and the hand-off views; a failing step does not stop the later ones, and the target
 # fails if any did
-# the command compiles benches side by side up to its core count, at up to 8 GB each,
-# so its cores are held to what 48 GB of memory allows
+# checks that the command runs side by side
 SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS ?= -j $(SIGNOFF_CORES)
 ROUTED_NETLISTS = $(call results,bsa)/6_final.v $(call results,bsa_acc)/6_final.v

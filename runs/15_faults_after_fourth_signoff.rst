@@ -118,11 +118,10 @@ The top's run then ended SIGNOFF FAIL, with 22 checks passed (setup
           fail bsa_acc: no run of its own has judged this GDS; see 'signoff help levels'
   ERROR goals        0 of 3 items passed, 0 s
 
-Each of the five stopped checks waited for a simulator build of the bench
-or of a netlist, which had not finished in the command's time-out while
-both runs, the model checker and bench builds shared 15 cores and 47 GB
-(available memory fell to zero for a moment). The goals check then found
-no bench figures, and the level check ran while the partition's run was
-still going. No check failed on a figure of the design. The fix is a
-whole run of each level with nothing else on the machine, the top after
-the partition's verdict.
+Each of the five stopped checks waited for a build of the bench or of a
+netlist with the bench, which had not finished in the command's time-out.
+The goals check then found no bench figures, and the level check ran while
+the partition's run was still going. No check failed on a figure of the
+design. The slow build was later traced to the bench itself, whose tests
+compiled into one C++ function (run record "Bench build and the fifth
+sign-off"). Run 84 was stopped before its verdict.

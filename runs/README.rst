@@ -94,6 +94,9 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 83   top, holds, routed                6225148  GDS                +84.5     0           +10.3      0         0      1,326 (n)
 84   partition, sign-off (aa)          6225148  sign-off           n/a       n/a         n/a        n/a       n/a    n/a
 85   top, sign-off (ab)                6225148  sign-off           +87.9     0           +9.4       n/a       0      1,326
+86   landing checks (ac)               bc5f964  sign-off, sources  n/a       n/a         n/a        n/a       n/a    n/a
+87   partition, sign-off (ad)          bc5f964  sign-off           +49.4     0           +10.3      n/a       0      15,628
+88   top, sign-off (ae)                d1a9aea  sign-off           +87.9     0           +9.4       n/a       0      1,326
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -158,11 +161,17 @@ passed, the partition's proof EQUIVALENT and its fault case NOT
 EQUIVALENT. (z) The tree of commit 6225148 with the snoop entry's
 new phase encoded before the leaving phase, which changed that phase's
 codes; the flow's final report, with max slew up to 18.2 ps over its limit. (aa) ``signoff run -j 5 --record``
-in the working checkout, not ended when the table was written; every
-check that had ended passed, slack among them. (ab) ``signoff run -j 5 --record``
+in the working checkout, stopped before its verdict; every check that had
+ended passed, slack among them. (ab) ``signoff run -j 5 --record``
 beside run 84: SIGNOFF FAIL, its bench, gate-level, mutants, power and IR
 checks stopped on simulator builds past the time-out, and its level check
-ran before run 84 had ended.
+ran before run 84 had ended. (ac) ``.ci/run`` in a fresh clone with an
+empty home folder, 4 layout threads and 3 sign-off cores: 16 of 17 steps
+passed, and the sign-off of the sources failed its mutants bar over all
+modules (25 of 30). (ad) ``signoff run -j 5 --record`` in the working
+checkout, on the layout of runs 82 and 83: SIGNOFF PASS. (ae) ``signoff run -j
+5 --record`` after run 87's verdict: SIGNOFF OPEN, with the mutants bar
+over all modules open in ``signoff/pending``.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
@@ -176,5 +185,6 @@ bench corrections withdrawn (runs 50 and 51) and A snoop that waited for
 the tag write buffer (runs 52 to 63), Faults of the RTL after the third
 sign-off (runs 64 to 69), Die derived from the mended RTL; fourth
 sign-off (runs 70 to 78), The partition's equivalence proof in the
-landing checks (runs 79 and 80) and Faults of the RTL after the fourth
-sign-off (runs 81 to 85).
+landing checks (runs 79 and 80), Faults of the RTL after the fourth
+sign-off (runs 81 to 85) and Bench build and the fifth sign-off (runs 86
+to 88).

@@ -1,4 +1,8 @@
 name,figure,value
+bsa,bench_ace_fwd_gbps,12.8
+bsa,bench_cpu_fwd_gbps,12.8
+bsa,bench_fast_snoop_worst_cycles,6
+bsa,bench_tag_ops_per_bank_cycle,1
 bsa,cell_area_um2,1325.95
 bsa,core_area_um2,50094
 bsa,die_area_um2,50094
@@ -8,6 +12,7 @@ bsa,hold_slack_ns,0.009422
 bsa,max_delays_ns,1.25
 bsa,multicycles,3
 bsa,period_ns,1.25
+bsa,power_mw,35.4389
 bsa,setup_slack_ns,0.087926
 bsa,synth_cells,5145
 bsa,timed_endpoints,15773

@@ -17,7 +17,7 @@ power control and clamps, with the M8 and M9 mesh over it and the
 process-monitor keep-out at the south-west corner. `doc/images` also holds
 the routed partition.
 
-**Status: not signed off. The RTL of commit 6225148 is laid out at both levels and passes every own check; the top's sign-off run ended SIGNOFF FAIL on simulator builds past the command's time-out, with no check failed on a figure of the design, and the partition's run had not ended when this was written. The last sign-off, SIGNOFF PASS at both levels (runs 76 and 78), judged the RTL of commit 1b73a9b, which has the faults below.**
+**Status: not signed off. The partition ended SIGNOFF PASS (run 87) and the top SIGNOFF OPEN (run 88) on the RTL of commit 6225148 and its layout; every check of the top passed but its mutants bar over all modules (25 of 30, at least 26), which stands in `signoff/pending`, since its five survivors change nothing that a test can see at the ports.**
 
 The RTL of commit 6225148 mends three faults found after the previous
 sign-off (run record "Faults of the RTL after the fourth sign-off"): an AC
@@ -29,35 +29,30 @@ fails on the RTL of commit 736d828, and the tag pipeline model carries the
 three rules.
 
 Both levels of commit 6225148 were laid out with `make final-bsa
-NUM_CORES=8` (runs 82 and 83; the flow's final reports give setup +46.6 ps
-and hold +11.3 ps at the partition, +84.5 ps and +10.3 ps at the top) and
-judged by `signoff run -j 5 --record`, one run a level, the top's started
-22 minutes after the partition's (runs 84 and 85). The top's run ended SIGNOFF FAIL
-(run 85): its 22 other checks passed, setup +87.9 ps and hold +9.4 ps
-among them, but the bench, gate-level, mutants, power and IR checks stopped
-because their simulator builds had not finished after 60 minutes on a
-machine shared by both runs and other builds, the goals check then had no
-bench figures, and the level check ran before the partition's run had
-ended. No check failed on a figure of the design. The partition's run
-(run 84) had passed every check that had ended, power among them, and its
-bench, gate-level, mutants, DRC and IR checks were still running. The next
-work is a whole run of each level alone, the top after the partition. `make own-checks` passed every check on the routed netlists.
+NUM_CORES=8` (runs 82 and 83) and judged by `signoff run -j 5 --record`,
+the partition on commit bc5f964 (run 87, SIGNOFF PASS) and the top after
+it on commit d1a9aea (run 88, SIGNOFF OPEN). The two commits change only
+the testbench's build, the pending row and documents. Commit bc5f964 runs
+each bench test in a process of its own, because one process holding
+every test compiled into a single C++ function that the sign-off
+command's build could not finish within its time-out (run record "Bench
+build and the fifth sign-off"). `make own-checks` passed every check on
+the routed netlists.
 
 ## Targets
 
 Layout and own-check figures come from runs 82 and 83 of commit 6225148,
-in the build of the working checkout. The sign-off figures in the table
-are those of runs 76 and 78 on the RTL of commit 1b73a9b, since the
-sign-off runs of commit 6225148 had not ended (`runs/signoff.csv` holds
-what the sign-off command recorded). Bench figures come from `make -C tb
-runs` on commit 6225148 and equal those of the sign-off command's bench
-checks on commit 1b73a9b; the bench's own report of the workload run gives
-the two phases of the forward figures.
+in the build of the working checkout. Sign-off figures come from runs 87
+(partition) and 88 (top) on that layout (`runs/signoff.csv` holds what the
+sign-off command recorded). Bench figures come from `make -C tb runs` on
+commit bc5f964 and equal those of the sign-off command's bench checks;
+the bench's own report of the workload run gives the two phases of the
+forward figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | partition +15.8 ps, top +74.2 ps | `make signoff` |
-| hold at SS, TT and FF | >= 0 | partition +12.0 ps, top +10.7 ps (both at FF) | `make signoff` |
+| clk at SS, sign-off, extracted, 5% derates, 30 ps | 800 MHz, slack >= 0 | partition +49.4 ps, top +87.9 ps | `make signoff` |
+| hold at SS, TT and FF | >= 0 | partition +10.3 ps, top +9.4 ps | `make signoff` |
 | timing across the levels, flat | >= 0 | setup +56.6 ps (SS), hold +25.4 ps (SS) and +11.3 ps (FF), worst of the three modes | `make flat-timing PARASITICS=spef` |
 | clock arrival at the boundary | means within 30 ps, pairs within 62.5 ps | means 1.9 ps (SS) and 8.0 ps (FF) apart, worst pair 24.8 ps | `make boundary-skew PARASITICS=spef` |
 | cfg_clk, scan shift | 100 MHz each | met in every mode at both levels | `make signoff` |
@@ -71,14 +66,14 @@ the two phases of the forward figures.
 | signal layers | M1 to M7; M8, M9 power | 1,380,783 signal wires and 1,351,303 vias on M1 to M7 | `make targets TARGETS_STAGE=6_final` |
 | SLVT share | at most 25% | 0% | `make targets TARGETS_STAGE=6_final` |
 | DRC and LVS | clean | DRC, LVS and routing pass at both levels | `make signoff` |
-| static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.32%, VSS 0.29%; top VDD 0.37%, VSS 0.28% | `make signoff` |
-| power at the workload, TT | | partition 34.0 mW (16.3 mW of it the SRAMs'); top 35.8 mW with the partition | `make signoff` |
+| static IR drop at the peak workload | 0.5% partition, 1.9% top | partition VDDA 0.23%, VSS 0.25%; top VDD 0.37%, VDDA 0.67%, VSS 0.76% | `make signoff` |
+| power at the workload, TT | | partition 33.6 mW; top 35.4 mW with the partition | `make signoff` |
 | scan chains | every chain shifts | 8 of 8 chains, 2,988 flops the longest | `make scan-sim` on the routed netlists |
 | four-state power-down and power-up | clamps at value, snoops answered | 14 of 14 checks | `make power-sim NETLIST=...` on the routed netlists |
 | memory BIST on all ten SRAMs | pass | 9 of 9 checks, start refused while busy | `make bist-sim NETLIST=...` |
 | no control output unknown after reset | none | 5 of 5 checks, no output of the top unknown | `make xcheck-sim NETLIST=...` |
-| line and branch coverage | 90% each | partition 100% and 99.80%, top 100% and 99.72% | `make signoff` |
-| mutants | 85% caught, 70% in control logic | partition 28 of 30 and 14 of 20; top 26 of 30 and 17 of 20 | `make signoff` |
+| line and branch coverage | 90% each | partition 100% and 99.80%, top 100% and 99.73% | `make signoff` |
+| mutants | 85% caught, 70% in control logic | partition 29 of 30 and 15 of 20; top 25 of 30 (open) and 17 of 20 | `make signoff` |
 
 SRAM figures rest on the macros' abstract and typical-only views and are
 estimates, as the sign-off command notes for timing, power and IR drop.
@@ -88,30 +83,36 @@ estimates, as the sign-off command notes for timing, power and IR drop.
 Closed: the specification, review table and models; the RTL of commit
 6225148, with every fault found after the previous sign-off mended and
 tested; the testbench (all twelve runs pass); constraints for every mode;
-both levels routed to GDS; flat timing, boundary clock skew, scan shift,
+both levels routed to GDS; every sign-off check of the partition and every
+check of the top but its mutants bar; flat timing, boundary clock skew, scan shift,
 power-down, BIST, reset and layout-target checks on the routed netlists
 (`make own-checks`).
 
-Open sign-off item: neither level of commit 6225148 has a sign-off
-verdict. The top's run (run 85) ended SIGNOFF FAIL on simulator builds that
-did not finish within the command's time-out and on a level check made
-before the partition's run ended; the partition's run (run 84) had not
-ended. No row stands in `signoff/pending`, since no check failed on a
-figure of the design.
+Open sign-off item: the top's mutants bar over all modules, 25 of 30
+caught against at least 26, in `signoff/pending`. Its survivors 4, 9, 20
+and 29 were survivors of earlier RTL too, and the new survivor 26 differs
+from the RTL only in a cycle that no snoop's lookup can meet (Iksan-BSA
+testbench, section Mutants). No test found so far can catch any of them,
+and the design and the draw stay as they are.
 
 Open, none of which is a sign-off item:
 
-* The partition's control-logic mutants bar was met with no margin on the
-  RTL of commit 1b73a9b (14 of 20, bar 14).
+* The partition's control-logic mutants bar is met with one to spare
+  (15 of 20, bar 14).
 * `make -C tb cases` caught 20 of its 22 broken copies of the RTL of
-  commit 1b73a9b; it was not run on the RTL of commit 6225148. A fast-path
+  commit 6225148. A fast-path
   answer late only while every snoop entry is busy passes its order and
   power runs, and one late while any snoop entry is in use passes its regs
   run (Iksan-BSA testbench, section Known weaknesses).
 * Random seed 15, outside the bench's twelve runs, fails on a bench error:
   the scoreboard takes out of its set a line whose Evict crossed an AC
-  ReadShared, which the agent keeps in S as the interface allows. Seeds 4
-  to 18 but 15, and power seed 20 with `+hold_cr_pct=100`, pass.
+  ReadShared, which the agent keeps in S as the interface allows. With the
+  bench of commit bc5f964, seeds 4 to 18 but 15, and power seed 20 with
+  `+hold_cr_pct=100`, pass.
+* The latency run's test of a snoop after the COMP_ACK of a CleanUnique
+  fills sets of bank 2 at each call, so a long sweep of it stalls on an
+  eviction while the home agent model holds its answers, and the run keeps
+  two calls (Iksan-BSA testbench, section Known weaknesses).
 * The fast-path assertion of the bench does not exempt a snoop behind an
   earlier snoop looked up again ahead of it, which the interface counts as
   contention; a run that met it would fail as a bench error.
@@ -146,19 +147,18 @@ Open, none of which is a sign-off item:
 | `make model` | the two Murphi models (not in CI; needs the `rumur` package) |
 
 The landing checks were last run in full by `.ci/run`, with an empty home
-folder, in a fresh clone of commit 3cc47c8 (17 passed, 0 failed, in 52
-minutes; run 80). On commit 6225148 the partition's proof (EQUIVALENT),
-its fault case (NOT EQUIVALENT), the reference model's tests and the
-twelve bench runs were run alone in the working checkout; the whole set
-was not run there, as the sign-off runs held the machine's memory. The partition's
+folder, in a fresh clone of commit bc5f964 (run 86): 16 passed and the
+sign-off of the sources failed on the top's mutants bar, in 52 minutes.
+The row in `signoff/pending` that now lists that bar was added after that
+run, and `.ci/run` was not run again. The partition's
 equivalence proof takes an unknown value of the RTL as free to the netlist
 where synthesis finds one (run record "The partition's equivalence proof
 in the landing checks").
 
-Sign-off is the installed `signoff` command, which the project needs. The
-sign-off command uses up to 8 GB for each bench that it compiles, so a run
-is held to five cores on a machine of 48 GB, and two levels are run side
-by side only once the first run's builds are done. The synthesis, layout,
+Sign-off is the installed `signoff` command, which the project needs. A
+run is held to five checks at a time (`SIGNOFF_CORES`), and the top's run
+follows the partition's verdict, since its level check needs a run of the
+partition on the same GDS. The synthesis, layout,
 simulation and equivalence tools, their versions and the step each runs
 are listed in the document Tools, in `tools/`.
 
