@@ -4,7 +4,7 @@ Bench build and the fifth sign-off
 The landing checks of commit d7c7a25 (RTL and layout of commit 6225148)
 failed in CI with exit code 2 after 6991 s. The part of the CI log on
 record ends with ``16 passed, 1 failed`` and does not name the failing
-step. Runs 86 to 88 find the step and judge both levels of that RTL again.
+step. Runs 86 to 89 find the step and judge both levels of that RTL again.
 The RTL and the layout of runs 82 and 83 are unchanged.
 
 Bench build
@@ -108,6 +108,10 @@ did not apply as written). The two misses are those of the testbench
 document.
 
 The layout and ``make own-checks`` were not run again, since neither the
-RTL nor the flow changed after runs 82 and 83. ``.ci/run`` was run on
-commit bc5f964 (run 86), not on the later commits, which add the pending
-row, the remade patch and documents.
+RTL nor the flow changed after runs 82 and 83. Run 89 is ``.ci/run`` with an empty home
+folder in a fresh clone of commit 9e81f6f, which holds the pending row and
+the remade patch. All 17 steps passed in 35 minutes, the sign-off of the
+sources ending OPEN on the pending mutants row::
+
+  OPEN  mutants      2 of 3 items passed, 1179 s
+  17 passed, 0 failed

@@ -97,6 +97,7 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 86   landing checks (ac)               bc5f964  sign-off, sources  n/a       n/a         n/a        n/a       n/a    n/a
 87   partition, sign-off (ad)          bc5f964  sign-off           +49.4     0           +10.3      n/a       0      15,628
 88   top, sign-off (ae)                d1a9aea  sign-off           +87.9     0           +9.4       n/a       0      1,326
+89   landing checks (af)               9e81f6f  equivalence        n/a       n/a         n/a        n/a       n/a    n/a
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -171,7 +172,9 @@ passed, and the sign-off of the sources failed its mutants bar over all
 modules (25 of 30). (ad) ``signoff run -j 5 --record`` in the working
 checkout, on the layout of runs 82 and 83: SIGNOFF PASS. (ae) ``signoff run -j
 5 --record`` after run 87's verdict: SIGNOFF OPEN, with the mutants bar
-over all modules open in ``signoff/pending``.
+over all modules open in ``signoff/pending``. (af) ``.ci/run`` in a fresh clone with
+an empty home folder: 17 of 17 steps passed, the sign-off of the sources
+OPEN on its pending mutants row.
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11
@@ -187,4 +190,4 @@ sign-off (runs 64 to 69), Die derived from the mended RTL; fourth
 sign-off (runs 70 to 78), The partition's equivalence proof in the
 landing checks (runs 79 and 80), Faults of the RTL after the fourth
 sign-off (runs 81 to 85) and Bench build and the fifth sign-off (runs 86
-to 88).
+to 89).

@@ -147,10 +147,9 @@ Open, none of which is a sign-off item:
 | `make model` | the two Murphi models (not in CI; needs the `rumur` package) |
 
 The landing checks were last run in full by `.ci/run`, with an empty home
-folder, in a fresh clone of commit bc5f964 (run 86): 16 passed and the
-sign-off of the sources failed on the top's mutants bar, in 52 minutes.
-The row in `signoff/pending` that now lists that bar was added after that
-run, and `.ci/run` was not run again. The partition's
+folder, in a fresh clone of commit 9e81f6f (run 89): 17 passed and 0
+failed, in 35 minutes, with the sign-off of the sources OPEN on the
+pending mutants row. The partition's
 equivalence proof takes an unknown value of the RTL as free to the netlist
 where synthesis finds one (run record "The partition's equivalence proof
 in the landing checks").
