@@ -2858,6 +2858,12 @@ module bsa_tb;
     wait_quiet(2000, "the snoop of a line with bad parity");
     reg_expect(REG_PARITY_ERRORS, sb.parity_errors, '1, " (PARITY_ERRORS)");
     reg_expect(REG_PARITY_WHERE, {line[1:0], line[9:2]}, '1, " (PARITY_WHERE)");
+
+    // lookups without an error leave PARITY_WHERE alone
+    for (int bank = 0; bank < 4; bank++)
+      cpu_takes(line_of(bank, 90 + bank, 79), 0);
+    wait_quiet(2000, "snoops of lines with good parity");
+    reg_expect(REG_PARITY_WHERE, {line[1:0], line[9:2]}, '1, " (PARITY_WHERE after lookups without an error)");
     reg_write(REG_CONTROL, 0);
     sb.parity_check = 0;
     cpu_takes(line, 0);

@@ -99,8 +99,9 @@ Open, none of which is a sign-off item:
 
 * The partition's control-logic mutants bar is met with one to spare
   (15 of 20, bar 14).
-* `make -C tb cases` caught 20 of its 22 broken copies of the RTL of
-  commit 6225148. A fast-path
+* `make -C tb cases` caught 21 of its 23 broken copies of the RTL of
+  commit 6225148, with the bench that reads PARITY_WHERE after lookups
+  without an error. A fast-path
   answer late only while every snoop entry is busy passes its order and
   power runs, and one late while any snoop entry is in use passes its regs
   run (Iksan-BSA testbench, section Known weaknesses).
