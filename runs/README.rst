@@ -98,6 +98,7 @@ No.  Run                               Commit   Stage reached      WNS (ps)  TNS
 87   partition, sign-off (ad)          bc5f964  sign-off           +49.4     0           +10.3      n/a       0      15,628
 88   top, sign-off (ae)                d1a9aea  sign-off           +87.9     0           +9.4       n/a       0      1,326
 89   landing checks (af)               9e81f6f  equivalence        n/a       n/a         n/a        n/a       n/a    n/a
+90   landing checks (ag)               05fd837  equivalence        n/a       n/a         n/a        n/a       n/a    n/a
 ===  ================================  =======  =================  ========  ==========  =========  ========  =====  ===========
 
 (a) RTL between commits 4cf70e0 and 60e7d03. (b) Synthesized area. (c)
@@ -174,7 +175,10 @@ checkout, on the layout of runs 82 and 83: SIGNOFF PASS. (ae) ``signoff run -j
 5 --record`` after run 87's verdict: SIGNOFF OPEN, with the mutants bar
 over all modules open in ``signoff/pending``. (af) ``.ci/run`` in a fresh clone with
 an empty home folder: 17 of 17 steps passed, the sign-off of the sources
-OPEN on its pending mutants row.
+OPEN on its pending mutants row. (ag) ``.ci/run`` in a fresh clone with an empty home
+folder, after the regs run gained its read of PARITY_WHERE behind
+error-free lookups: 17 of 17 steps passed in 21 minutes, the sign-off of
+the sources OPEN on its pending mutants row (25 of 30, as in run 86).
 
 Records: Core trial synthesis (runs 1 and 2), First placement of both
 levels (runs 3 to 5), Clock trees, routing and GDS of both levels (runs 11

@@ -148,9 +148,9 @@ Open, none of which is a sign-off item:
 | `make model` | the two Murphi models (not in CI; needs the `rumur` package) |
 
 The landing checks were last run in full by `.ci/run`, with an empty home
-folder, in a fresh clone of commit 9e81f6f (run 89): 17 passed and 0
-failed, in 35 minutes, with the sign-off of the sources OPEN on the
-pending mutants row. The partition's
+folder, in a fresh clone of commit 05fd837 (run 90): 17 passed and 0
+failed, in 21 minutes, with the sign-off of the sources OPEN on the
+pending mutants row (25 of 30). The partition's
 equivalence proof takes an unknown value of the RTL as free to the netlist
 where synthesis finds one (run record "The partition's equivalence proof
 in the landing checks").
