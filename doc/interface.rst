@@ -360,7 +360,8 @@ edge 6). Contention is any of these:
   its own line and is ready to be looked up again in the cycle after this
   snoop's handshake (edges 0 to 1), since the oldest ready snoop is looked
   up first
-* more unanswered snoops that need an AC snoop than there are snoop entries
+* more unanswered snoops that need an AC snoop than there are free snoop
+  entries (an entry kept until a crossing write's WACK is not free)
 * an AR or AW of the snoop's line that the ACE port accepted in an earlier
   cycle and has not yet looked up, since the snoop may be looked up after it
 * a victim eviction of the snoop's line started by a read that the ACE port
@@ -421,10 +422,12 @@ outstanding)
 snoop, snoop entry whose AC            the snoop waits for that WACK, since the
 ReadShared a write crossed, after its  line is still in S and its AC snoop may
 SNP_RESP and before that write's WACK  not come between the write's B and WACK
-AW while an AC snoop of the same line  the AW is taken at once and answered with B
-is outstanding (a snoop entry, or a    OKAY without a request, because the cluster
-victim eviction entry before its CR    may hold its CR response until that B; a
-response)                              WriteBack's W beats are taken and, if the
+AW while an AC snoop of the same line  the AW is taken at once and, when it
+is outstanding (a snoop entry, or a    reaches the head of the ACE port with the
+victim eviction entry before its CR    AC snoop still outstanding, answered with B
+response)                              OKAY without a request, because the cluster
+                                       may hold its CR response until that B; a
+                                       WriteBack's W beats are taken and, if the
                                        line was in state U when the AC snoop was
                                        sent, kept by that entry and sent as its
                                        data when the CR response carries none;
@@ -472,13 +475,20 @@ A WriteBack that waited behind a snoop that invalidated its line finds the
 line in I and is answered with B OKAY without a request, since the snoop
 has already passed its data to the home agent.
 
-An AW crosses an AC snoop when its transfer comes before the CR response,
-or in the same cycle, also when it was accepted before the snoop or the
-victim eviction was looked up. When an AW crosses an AC snoop that has not
-yet been presented on AC, its B is sent at once and the AC snoop is
-presented only after the write's WACK. The W beats of such a WriteBack may follow the CR
-response. When that response carries no data, the SNP_RESP of the CPU
-snoop, or the WRITEBACK of the victim eviction, waits for them.
+An AW that the ACE port does not hold behind another AW crosses an AC
+snoop when its transfer comes before the CR response, or in the same cycle,
+also when it was accepted before the snoop or the victim eviction was
+looked up. An Evict that the ACE port holds behind another AW crosses no AC
+snoop until it reaches the head of the port: an AC snoop of its line, and a
+victim eviction of its line, may come before its B; a WriteBack held there
+is treated the same way, except that an AC snoop of its line sent in state
+U whose CR response comes without data while the WriteBack is held waits
+for it to reach the head and cross it, and takes its W beats. When an AW
+crosses an AC snoop that has not yet been presented on AC, its B is sent at
+once and the AC snoop is presented only after the write's WACK. The W beats
+of such a WriteBack may follow the CR response. When that response carries
+no data, the SNP_RESP of the CPU snoop, or the WRITEBACK of the victim
+eviction, waits for them.
 
 Victim eviction
 ---------------

@@ -119,7 +119,9 @@ with the operation in S2 and registers the result with the S3 fields.
 =================  =========================================  ==========================================
 Pin                From                                       Until
 =================  =========================================  ==========================================
-snoop entry        its commit with AC ReadShared              the entry is freed by its SNP_RESP
+snoop entry        its commit with AC ReadShared              the entry is freed by its SNP_RESP, or,
+                                                              when a write crossed its ReadShared, by
+                                                              that write's WACK
 snoop queue slot   a decision that answers shared=1 while     the slot is freed
                    ``home_rsp`` is busy, or that waits for a
                    snoop entry

@@ -459,7 +459,9 @@ module tb_monitor
 
   // more unanswered snoops on the AC path than snoop entries means that one
   // of them waits at the head of the snoop channel, which holds back every
-  // snoop behind it
+  // snoop behind it. A snoop entry kept after its SNP_RESP until a crossing
+  // write's WACK is not counted, although the interface counts it as not
+  // free, so a wait for such an entry is not exempt
   function automatic bit snoops_short_of_entries();
     int on_ac_path = 0;
     foreach (sb.snoops[t])

@@ -115,8 +115,10 @@ Open, none of which is a sign-off item:
   eviction while the home agent model holds its answers, and the run keeps
   two calls (Iksan-BSA testbench, section Known weaknesses).
 * The fast-path assertion of the bench does not exempt a snoop behind an
-  earlier snoop looked up again ahead of it, which the interface counts as
-  contention; a run that met it would fail as a bench error.
+  earlier snoop looked up again ahead of it, nor one that waits only
+  because a snoop entry kept until a crossing write's WACK leaves too few
+  free, both of which the interface counts as contention; a run that met
+  either would fail as a bench error.
 * The tag pipeline model restricts the cluster to reach the three new rules
   within five minutes (Tag pipeline model, section Left out).
 * The partition's equivalence proof answered INCONCLUSIVE, not NOT
